@@ -1,0 +1,24 @@
+// ==========================================================================
+// rfe_result_ram.sv
+// Result FIFO storage, 256 words of 64 bits
+// ==========================================================================
+
+module rfe_result_ram (
+  input  logic             clk,
+  input  logic             enable,
+  input  logic             write,
+  input  logic [7:0]   addr,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  fakeram_256x64 u_ram (
+    .clk    (clk),
+    .ce_in  (enable),
+    .we_in  (write),
+    .addr_in(addr),
+    .wd_in  (write_data),
+    .rd_out (read_data)
+  );
+
+endmodule

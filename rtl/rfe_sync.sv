@@ -1,0 +1,25 @@
+// ==========================================================================
+// rfe_sync.sv
+// Two-register synchronizer for single-bit signals
+// ==========================================================================
+
+module rfe_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+
+  // no reset: the source is reset and settles within two cycles
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
+  end
+
+  assign q = stage2;
+
+endmodule

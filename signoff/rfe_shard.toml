@@ -1,0 +1,48 @@
+# ==========================================================================
+# rfe_shard.toml
+# Sign-off configuration of the shard partition
+# ==========================================================================
+
+include = "signoff/rfe_shard.limits.toml"
+design = "designs/rfe_shard.json"
+
+[files]
+synth = "build/rfe_shard/1_synth.v"
+odb   = "build/rfe_shard/6_final.odb"
+gds   = "build/rfe_shard/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/rfe_shard.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rfe_shard.shift.sdc"]
+
+# partition port budgets: the top keeps 60% of the period for transport
+[[timing.port]]
+name      = ["*"]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["pl_*", "eb_*", "rs_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5647]
+output_ns = [0.0, 0.5647]
+
+# memories
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+# scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan cells and chains are added by the flow after synthesis"
