@@ -330,13 +330,13 @@ Each reset passes a two-register synchronizer in its own domain and is held
 inactive in the shift mode. The minimum lengths below assume that ``clk``
 and ``pclk`` run.
 
-=========  ===========================  ========================================================
-Reset      Minimum length               Reason
-=========  ===========================  ========================================================
-``rst_n``  40 ns (43 ``clk`` cycles)    The APB side must see the core in reset, through its
-                                        synchronizer, to end an access that waits on the core.
-``presetn`` 3 ``pclk`` cycles           Two synchronizer stages and one cycle of reset.
-=========  ===========================  ========================================================
+===========  ===========================  ========================================================
+Reset        Minimum length               Reason
+===========  ===========================  ========================================================
+``rst_n``    40 ns (43 ``clk`` cycles)    The APB side must see the core in reset, through its
+                                          synchronizer, to end an access that waits on the core.
+``presetn``  3 ``pclk`` cycles            Two synchronizer stages and one cycle of reset.
+===========  ===========================  ========================================================
 
 Core reset
 ----------

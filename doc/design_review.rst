@@ -1,0 +1,173 @@
+.. ==========================================================================
+.. design_review.rst
+.. Faults found in the plan and their fixes
+.. ==========================================================================
+
+===========================
+Banister-RFE design review
+===========================
+
+.. sectnum::
+
+Review of the plan
+==================
+
+The plan of the design was reviewed before design work began, with nothing
+but the requirements and the plan to go on. Concrete cases were worked
+through the plan step by step, covering ordinary operation, limits, errors
+and mode changes, and the budgets and floorplan, and only faults that could
+be shown with a failing case were kept. The nine findings of that review
+were fixed in the plan, and later review of the plan on the same terms
+added findings 10 to 13. Every fix is part of the Banister-RFE
+specification and the Banister-RFE interface.
+
+Findings
+========
+
+The findings are listed below with the test or run that covers each one.
+Severity is serious for a wrong result, a hang, or a timing, routing or IR
+target that cannot be met, moderate for a throughput figure that is not
+met, and minor for lost margin. Runs named ``test=`` are runs of the
+top-level testbench. An entry marked open depends on layout that has not
+been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Docs 0 and 16 lie in shard 0, bank 0, word 0, in fields 0 and 1.
+       Doc 16 reads the word on the edge that writes doc 0, which returns
+       undefined data, and a compare on the accumulator does not catch it.
+     - serious
+     - The 6-bit bank word address is compared, and the whole merged word
+       of the previous cycle is forwarded before the field is selected.
+     - * test=banks (back-to-back postings to one field and to different
+         fields of one word, in every bank)
+       * tests/latency_tb.sv
+   * - 2
+     - The first store word of query n+1 is written 45 to 170 cycles after
+       the last candidate of query n. If the postings of n end later, or
+       the result FIFO is full, the sweep of n fuses the dense scores of
+       n+1.
+     - serious
+     - A dense score of n+1 is written only to a store word that the sweep
+       of n has read, and ``emb{s}_ready`` falls while it waits.
+     - * test=guard (postings that end long after the embeddings)
+       * test=backpressure (``res_ready`` low past 16 queries)
+   * - 3
+     - At four postings a cycle every bank uses its read and write ports in
+       every cycle. A sweep that takes a read and a clearing write in 16
+       cycles leaves 960 of 1,024 slots, so full rate cannot hold during
+       fusion.
+     - serious
+     - Valid flags replace the clearing writes. The sweep reads in a cycle
+       without a posting and takes the port after 16 cycles. Lists of up to
+       60 postings lose no slot and longer lists at most one a bank in 16
+       cycles, as the specification states.
+     - * test=virus (slots taken during the sweep)
+       * tests/sweep_loss_tb.sv (loss with long lists)
+   * - 4
+     - Stream 0 starts query n+1 with a posting for word 0 while stream 1
+       still holds a posting of query n for word 63, so the lane stalls and
+       the sweep never starts. A header decoded before frame n+1 reads its
+       weight from the wrong buffer, and an empty stream never ends its
+       query.
+     - serious
+     - Every stream closes every query with an end-of-query header. The
+       first header of n+1 waits until all streams have ended n and frame
+       n+1 is complete.
+     - test=boundary (early next-query postings on one stream, an empty
+       stream)
+   * - 5
+     - Query n has the fusion weights (1, 0) and query n+1 has (0, 1). The
+       weights of n+1 arrive before the sweep of n, and about 1,014 scores
+       of n in each partition are fused with them.
+     - serious
+     - Each partition keeps two weight sets, selected by the query number
+       modulo 2. The weights of n+1 wait until the sweep of n-1 has ended.
+     - test=workload (back-to-back queries whose weights differ)
+   * - 6
+     - A core reset in the middle of query 7 leaves 500 in the accumulator
+       of doc 7, which the next sweep reads. After the shift mode the banks
+       hold random data.
+     - serious
+     - The valid flags are cleared by reset, so every bank word reads as
+       zero until the next query writes it.
+     - * test=core_reset (reset in mid-query, then a query without
+         postings for the touched docs)
+       * test=reset_min
+       * tests/xprop
+   * - 7
+     - An inserted enable held at one value in every mode fails sign-off
+       timing, and an ICG whose test enable is held at 1 passes no edge in
+       OpenSTA, so its registers are not repaired for hold in the shift
+       mode.
+     - serious
+     - The shift mode holds only ``scan_mode`` at 1 and leaves ``scan_en``
+       free with an input delay on scan_clk.
+     - * ``signoff run`` in the shift mode at both levels (open)
+       * scan shift simulation (open)
+   * - 8
+     - Two query buffers at the west end of the strip leave only M6 over
+       their 46.8 um and a band of 7 to 11 um below them, about 730 to 850
+       usable tracks for about 1,000 eastbound stream wires.
+     - serious
+     - The buffers sit in the middle of the strip against the north edge
+       with a band of at least 16 um below, and the strip is about 63 um
+       tall. The partitions are made taller than wide (about 95 x 120 um)
+       to keep the top at 53%.
+     - * global route of the top with no overflow (open)
+       * floorplan check in CI (open)
+   * - 9
+     - A frame of 2 KB on one embedding stream is 128 beats, so a query
+       takes about 8,320 cycles at 16 lanes against a dense phase of 8,192.
+     - minor
+     - The frame is split over the four streams at 32 beats each. With one
+       buffer write a cycle the interval is about 8,280 cycles, about 1%
+       over the dense phase, which itself stays at 131,072/``MAC_LANES``.
+     - test=workload (FIGURE query_interval_cycles and dense_cycles against
+       the two throughput goals)
+   * - 10
+     - A stream counted as ended when its end-of-query header was taken, so
+       a posting of query n+1 could pass the last postings of query n at
+       the router. It then waits at its bank for the sweep of n, which
+       waits for the postings of n behind it, and the block hangs.
+     - serious
+     - A stream counts as ended only when its end-of-query header has left
+       the router. The mark goes to each partition in order behind the
+       postings on each of its bank lanes.
+     - test=boundary
+   * - 11
+     - When the first lists of a query reach across all doc IDs, their
+       postings wait at the banks until the sweep of the previous query has
+       passed, and they stall for most of each sweep, up to about 1,040
+       cycles.
+     - moderate
+     - The specification states the ordering rule for full rate (lists split
+       by doc-ID range, sent in rising order) and the true bound on the
+       stall.
+     - * tests/sweep_loss_tb.sv (a full-rate query with full-range lists)
+       * test=workload (rising ranges at full rate)
+   * - 12
+     - With whole M6 straps as the partition's supply pins, the partition's
+       analysis feeds every point of a strap and the top's sees only a load
+       at the pins, so the drop along the M6 straps is counted at neither
+       level.
+     - serious
+     - The partition's supply pins are only M6 patches under the top's M7
+       straps, at positions that match in all four placements.
+     - IR analysis at both levels (open)
+   * - 13
+     - At 13 lanes a candidate takes 10 cycles and the dense phase 10,240
+       cycles, and 10,240 x 13 = 133,120 exceeds the 131,072 that the goal
+       allows. Every count from 9 to 15 fails in the same way.
+     - moderate
+     - ``MAC_LANES`` is 8 or 16.
+     - test=workload (FIGURE dense_cycles and mac_lanes against the
+       dense-phase goal)

@@ -1,0 +1,590 @@
+.. ==========================================================================
+.. specification.rst
+.. Design, floorplan, power and budgets of the engine
+.. ==========================================================================
+
+===========================
+Banister-RFE specification
+===========================
+
+.. sectnum::
+
+Design
+======
+
+Banister-RFE rescores the first-stage candidates of a search query. Each of
+the 4,096 candidates of a query gets a dense score, which is the dot product
+of its 128-dimension INT8 embedding with the query vector, and a sparse
+score, which is the saturating sum of impact times term weight over the
+postings that name it. The two scores are fused with 8-bit weights, and the
+16 best candidates are returned. Formats and arithmetic are defined in
+Banister-RFE interface, sections 3 to 5.
+
+The candidates are split by doc ID over four identical shard partitions
+(``rfe_shard``) of 1,024 candidates each. The partition is hardened once and
+placed four times. The top level ``rfe`` holds everything the partitions
+share: stream ingress, delta decode, the posting router, query load, the
+result merge and the APB registers.
+
+The block is designed in ASAP7 for 1.0625 GHz (941.17 ps) at the SS corner
+(0.63 V, 100 C). It is planned at about 119,000 placed instances and 23 SRAM
+macros.
+
+Units
+=====
+
+The units of each level and their planned sizes in placed instances are
+listed below. Every unit is built at full size from the first synthesis.
+
+=========  =================  =================================================================  =========
+Level      Unit               Contents                                                           Instances
+=========  =================  =================================================================  =========
+rfe_shard  dense array        ``MAC_LANES`` INT8 multipliers, adder tree, accumulator,                9,000
+                              1,024-bit query register
+rfe_shard  sparse unit        lane buffers, bank arbitration, 4 read-modify-write pipelines,         4,500
+                              4 accumulator banks with valid flags
+rfe_shard  dense score store  1,024 dense scores, write buffer, sweep read                             500
+rfe_shard  fusion             fused score, two weight sets, one candidate a cycle                    2,000
+rfe_shard  top-16             streaming insertion into 16 sorted entries                             6,000
+rfe_shard  control            phase sequencing, port registers, clock gates                          4,000
+rfe        ingress            port registers, framing, delta decode, weight reads, products           3,000
+rfe        posting router     16 postings a cycle onto 16 bank lanes under credits                   6,000
+rfe        query load         frame capture into 2 query buffers, query beats, embedding lanes       1,500
+rfe        merge and results  four-way merge, result FIFO, result stream                             1,500
+rfe        APB and control    registers, clock-domain crossings, reset and scan control              3,000
+=========  =================  =================================================================  =========
+
+A partition is planned at 26,000 instances and the top at 15,000 without its
+partitions, so the block totals 4 x 26,000 + 15,000 = 119,000.
+
+Number of MAC lanes
+-------------------
+
+The lane count ``MAC_LANES`` is a constant of the package ``rfe_pkg``. With
+``L`` lanes a 128-dimension candidate takes ``ceil(128/L)`` cycles, and the
+dense phase of 1,024 candidates takes ``1,024 x ceil(128/L)`` cycles. This
+meets the required 131,072/``L`` only when ``L`` divides 128. The
+requirements accept 8 to 16 lanes, and of these only 8 and 16 divide 128.
+At 13 lanes, for example, a candidate takes 10 cycles and the phase 10,240
+cycles, and 10,240 x 13 = 133,120 exceeds 131,072. ``MAC_LANES`` is
+therefore 8 or 16.
+
+The value is chosen after the first synthesis as the one whose partition
+instance count comes nearest 26,000. The choice and the counts behind it are
+recorded in runs/.
+
+Operation
+=========
+
+Phases
+------
+
+A query passes through its frame, the dense phase, the sparse phase, the
+sweep and the merge. The frame loads the free query buffer. In the dense
+phase each partition takes its 1,024 candidates of 8 beats, and the sparse
+phase accumulates the query's postings at the same time. The sweep then
+reads the 1,024 candidates of each partition once, fuses their scores and
+feeds the top-16, and the merge writes the 16 best of the block into the
+result FIFO. The frame and dense phase of query ``n+1`` overlap the sweep
+and merge of query ``n``. The rules that order these phases at the ports
+are given in Banister-RFE interface, section 6.
+
+Posting path
+------------
+
+A posting passes 8 register stages from the port register to its
+accumulator write, one fewer than the 9 cycles that the requirements allow.
+The stages are listed below.
+
+=====  =========  ===============================================================
+Stage  Level      Work in the stage
+=====  =========  ===============================================================
+1      rfe        port register, beat taken at ``post{s}_data``
+2      rfe        framing by count, term weight read, delta decode of four slots
+3      rfe        impact times weight products, doc-ID range check
+4      rfe        router select, one posting a lane
+5      rfe        transport register, drives the partition pins
+6      rfe_shard  partition input register and lane buffer (bypassed when empty)
+7      rfe_shard  bank arbitration, read address to the bank
+8      rfe_shard  read-modify-write and bank write
+=====  =========  ===============================================================
+
+Read-modify-write cycle
+-----------------------
+
+The bank data read for a posting arrives at the start of stage 8. In the
+same cycle the bank word address (``c[9:4]``, 6 bits) is compared with the
+word written in the previous cycle, the forwarding mux picks the bank data
+or the merged word of the previous cycle, the posting's field is selected,
+the 16-bit saturating add is done and the field is merged back into the
+word. The whole 64-bit word is written at the end of the cycle.
+
+A read and a write of one bank word on the same edge return undefined data,
+and that is exactly the case of two postings to one word in consecutive
+cycles. The compare is therefore on the bank word and not on the
+accumulator, and the whole merged word is forwarded, so that a posting to
+another field of the same word is also served. A posting two cycles later
+reads the word after its write and needs no forwarding.
+
+Valid flags
+-----------
+
+Every bank word has a valid flag, which makes 64 flags a bank and 256 a
+partition. A core reset clears all flags, and the sweep clears the flag of
+each word it reads. A word whose flag is clear reads as zero, and the first
+posting of a query writes it whole. The banks are never cleared by writes,
+so the sweep costs no write slots. A core reset in mid-query leaves no
+stale sum behind, and a core reset after the shift mode discards whatever
+the shift left in the flags and the banks.
+
+Sweep and interlocks
+--------------------
+
+The sweep of query ``n`` in a partition starts when three conditions hold:
+its last dense score is in the store, the end-of-query mark of ``n`` has
+left the read-modify-write stage of all four banks, and the results of
+query ``n-1`` have been released by the merge. It delivers one candidate a
+cycle to fusion. Each bank word is read once in 16 candidates into a
+two-word buffer, and each dense store word once in 4 candidates.
+
+A bank is read by the sweep in a cycle in which that bank has no posting.
+After 16 cycles of waiting the sweep takes the read port, and the posting
+waits one cycle. Header beats leave a bank without a posting for a cycle,
+and a list of at most 60 postings is at most 16 beats with its header. Such
+lists therefore give the sweep its slot without a forced read, and no
+posting slot is lost. Longer lists lose at most one slot a bank in 16
+cycles during the sweep.
+
+Two interlocks keep query ``n+1`` from overwriting what the sweep of query
+``n`` has yet to read:
+
+* A posting of query ``n+1`` enters bank word ``w`` only after the sweep of
+  query ``n`` has read word ``w`` of that bank, or has ended. Each lane
+  counts the end-of-query marks that it has passed and that are not yet
+  swept (at most two), so a posting behind two marks waits for the older
+  sweep to end and for the newer one to pass its word.
+* A dense score of query ``n+1`` is written to store word ``k`` only after
+  the sweep of query ``n`` has read word ``k``. Until then the dense array
+  stalls, its lane buffer fills and ``emb{s}_ready`` falls.
+
+The store is single port, and the sweep read has priority over the dense
+writes. A write buffer collects four scores and writes each store word
+whole.
+
+Query boundary
+--------------
+
+Every posting stream closes every query with an end-of-query header. The
+ingress holds the first header of query ``n+1`` on any stream until all
+four streams have ended query ``n`` and frame ``n+1`` is complete. When the heads
+of all four streams at the router are end-of-query headers and all 16 bank
+lanes have a credit, the router sends an end-of-query mark on every lane in
+one cycle and takes the four headers. A stream counts as having ended the
+query at that moment, which is after its last posting has left the router.
+The mark then travels to each partition in order behind the query's
+postings on each bank lane, so no posting of query ``n+1`` can reach a bank
+ahead of a posting of query ``n``.
+
+Fusion weights
+--------------
+
+Each partition keeps two sets of fusion weights. The last query beat of
+query ``n`` writes set ``n mod 2``, and the sweep of query ``n`` reads the
+same set, so the weights of a query that is loading never reach the sweep
+of the one before. The beat waits until the sweep of query ``n-2`` has
+ended.
+
+Merge
+-----
+
+The merge starts when all four partitions hold results and the result FIFO
+has 16 free entries. In each of 16 rounds it takes the best head of the
+four partitions, with the lower doc ID on equal scores, writes the result
+beat and pops that partition. A partition is popped at most once in 3
+cycles. After the 16th round all four partitions are released for their
+next sweep.
+
+Memories
+========
+
+The block uses 23 SRAM macros of the ASAP7 platform, listed below with the
+power figures that the requirements give for the IR analysis.
+
+=================  =========  =====  =======================================  ============  ==========
+Macro              Level      Count  Use                                      Size (um)     Power (mW)
+=================  =========  =====  =======================================  ============  ==========
+fakeregfile_64x64  rfe_shard  16     accumulator banks, 1R1W, 4 sums a word   8.36 x 28.0   1.5
+fakeram_256x128    rfe_shard  4      dense score store, 4 scores a word       16.72 x 84.0  3.0
+fakeram7_64x256    rfe        2      query buffers, one frame each            33.25 x 46.8  2.5
+fakeram_256x64     rfe        1      result FIFO, 16 queries of 16 beats      16.72 x 42.0  2.0
+=================  =========  =====  =======================================  ============  ==========
+
+Each partition holds four banks and one store, and the SRAMs draw about
+43 mW in all. All pins of these macros lie on one edge on M4, and every
+macro is turned so that this edge faces the logic that uses it.
+
+Within a partition, local index ``c`` lies in bank ``c[1:0]``, word
+``c[9:4]`` and field ``c[3:2]``, and its dense score in store word
+``c[9:2]``, field ``c[1:0]``. Four consecutive candidates therefore fall in
+four different banks, and 16 postings a cycle spread over the 16 banks of
+the block when their doc IDs differ in bits ``[3:0]``.
+
+The platform provides typical-only Liberty views of these macros. Timing on
+them carries a 10% derate on the macro delays, and every figure that rests
+on them is an estimate. The platform has no simulation model with the
+macro's ports for fakeregfile_64x64 and none at all for fakeram7_64x256, so
+the project keeps its own models of both in models/. The platform models of
+fakeram_256x128 and fakeram_256x64 OR a write into the old word. The RTL
+writes every word whole and never reads a word that was not written in the
+current query, unless a valid flag covers it.
+
+Clocks, resets and modes
+========================
+
+The block has the three clocks below. Every clock carries 28 ps of setup
+uncertainty and 8 ps of hold uncertainty.
+
+=========  ============  =========  =====  ==========================================
+Clock      Port          Period     Mode   Registers
+=========  ============  =========  =====  ==========================================
+core_clk   ``clk``       941.17 ps  func   datapath and control of both levels
+apb_clk    ``pclk``      10 ns      func   APB side of the register bridge
+scan_clk   ``scan_clk``  10 ns      shift  every register, through the root muxes
+=========  ============  =========  =====  ==========================================
+
+core_clk and apb_clk are asynchronous to each other. Signals cross between
+them only through two-register synchronizers (``rfe_sync``) under a
+request and acknowledge handshake, and each crossing is bounded by a
+maximum delay with its reason written in the constraints.
+
+The two modes are set by ``scan_mode`` and ``scan_en`` as listed below.
+
+=====  =============  ===========================================  ====================
+Mode   ``scan_mode``  ``scan_en``                                  Clocks
+=====  =============  ===========================================  ====================
+func   0              0                                            core_clk, apb_clk
+shift  1              free, with an input delay on scan_clk        scan_clk
+=====  =============  ===========================================  ====================
+
+``scan_en`` is left free in the shift mode for two reasons. Sign-off does
+not accept an inserted enable that is held at one value in every mode, and
+an ICG whose test enable is held at 1 passes no clock edge in OpenSTA, so
+the registers behind it would be left unrepaired for hold.
+
+Each clock root has a clock mux (``rfe_clock_mux``) that selects scan_clk
+when ``scan_mode`` is 1. There is one at the top's core root, one at its
+APB root and one at the root of each partition. Every clock gate is an
+ICGx1_ASAP7_75t_R cell behind the wrapper ``rfe_icg``, whose test enable is
+``scan_en``, so gated registers shift and are timed in the shift mode.
+
+``rst_n`` and ``presetn`` each pass a two-register synchronizer
+(``rfe_reset_sync``) on their own root clock, and its output is forced
+inactive in the shift mode. The synchronizer registers have no asynchronous
+reset, so every reset acts on the clock and needs it running. The core
+reset is stretched to 16 cycles, and each partition receives a registered
+copy on its ``rst_n`` pin. Minimum reset lengths and what each reset clears
+are given in Banister-RFE interface, section 9.
+
+Floorplan
+=========
+
+Die and regions
+---------------
+
+The die is a rectangle of about 200 x 320 um. The four partitions stand in
+a 2 x 2 array in its south part with 12 um channels between them, and the
+top's own logic fills a strip of about 63 um along the north edge. The
+partitions are about 95 x 120 um, and their final sizes follow from the
+first synthesis and are recorded in runs/. The regions are listed below.
+
+==========================  ====================================================================
+Region                      Contents
+==========================  ====================================================================
+North strip, west end       stream port registers, framing, delta decode, frame capture
+North strip, middle         both query buffers against the north edge with a routing band of
+                            at least 16 um below them, posting router, query and embedding
+                            distribution, APB unit, clock root
+North strip, east end       merge, result FIFO against the north edge west of the keep-out,
+                            result port registers below the keep-out
+NE corner of the die        30 x 30 um keep-out without cells, M1 to M7 routing or bumps
+2 x 2 array                 shard 0 NW and shard 2 SW placed R0, shard 1 NE and shard 3 SE
+                            placed MY
+Vertical channel            clock trunk to the partitions, APB wires from the south edge
+==========================  ====================================================================
+
+The keep-out is reserved for the thermal sensor and process monitor of the
+chip. Inside shard 1 the hottest units are kept away from that corner,
+since the bumps missing over the keep-out weaken the grid near it.
+
+Pins are placed on the edges listed below.
+
+========================================  ==========================================
+Ports                                     Edge
+========================================  ==========================================
+posting and embedding streams             west
+result stream                             east, below the keep-out
+APB, with ``pclk`` and ``presetn``        south
+``clk``, ``rst_n`` and scan ports         north
+partition signal and clock pins           north edge of each partition
+========================================  ==========================================
+
+Every partition port is registered inside the partition. The east
+partitions are mirrored (MY), so the clock pins of all four meet at the
+vertical channel. Inside a partition the four banks form a column along one
+side edge (4 x 28 = 112 um) and the dense store stands along the other
+(84 um), both turned to face the logic, and the MAC array is kept apart
+from the banks because the two draw their peak current together.
+
+Routing layers are assigned as below.
+
+=========  ==========  ==============================================
+Level      Signals     Supply
+=========  ==========  ==============================================
+rfe_shard  M1 to M6    M1 and M2 followpins, M5 and M6 straps
+rfe        M1 to M7    M7 straps, M8 and M9 for power only
+=========  ==========  ==============================================
+
+Over a partition the top can route only on M7, which is vertical in ASAP7.
+Horizontal transport therefore stays in the north strip, and the south
+partitions are reached on M7 across the north ones.
+
+Strip height
+------------
+
+The strip height is set by the stream wires that run east from the port
+registers. There are about 1,000 of them: 520 for the four embedding
+streams (128 data bits, valid and last each) and about 480 for the four
+decoded posting streams with their flags and handshakes.
+
+In the strip, horizontal wires can use M4 (48 nm pitch) and M6 (64 nm
+pitch), while M2 is left to cell connections. Counting 75% of the tracks as
+usable, a band with cells offers (20.8 + 15.6) x 0.75 = 27.3 tracks per um
+of height. Over a query buffer M1 to M4 are blocked, which leaves M6 alone
+at 11.7 tracks per um, or about 548 tracks over the 46.8 um buffer height.
+
+The table below compares the two buffer positions.
+
+=================================================  ==============  ==========  =============
+Buffer position                                    Over buffers    Band        Tracks
+=================================================  ==============  ==========  =============
+West end of the strip, band of 7 to 11 um          548             190 to 300  740 to 850
+Middle of the strip, band of 16 um                 548             437         985
+=================================================  ==============  ==========  =============
+
+At the west end every stream wire starts at the port registers and must
+pass the buffers, and 740 to 850 tracks cannot carry 1,000 wires. The
+buffers were therefore moved to the middle against the north edge. The west
+end now offers the full strip height (about 1,720 tracks) where all the
+wires start, and the 16 um band with M6 over the buffers carries about 985,
+nearly the full count, even before the traffic of the west partitions has
+turned south. The strip is thus 46.8 + 16 = 62.8 um, or about 63 um, tall.
+
+Utilization
+-----------
+
+Utilization counts standard cells and macros over the core. At the top the
+core is the die outside the partitions, the channels and the keep-out,
+which is the north strip less the keep-out. The average instance area is
+estimated from the scan flop (SDFHx1, 0.365 um²) and an average of about
+0.09 um² for the other cells. The top has a larger share of flops because
+of its port and transport registers.
+
+=============================  ===========================  ===========================
+Quantity                       rfe_shard                    rfe
+=============================  ===========================  ===========================
+Instances                      26,000                       15,000
+Share of flops (estimate)      19%                          27%
+Average instance area          0.142 um²                    0.164 um²
+Cell area                      3,690 um²                    2,460 um²
+Macro area                     2,340 um²                    3,810 um²
+Core area                      95 x 120 = 11,400 um²        202 x 63 - 900 = 11,830 um²
+Utilization                    53%                          53%
+=============================  ===========================  ===========================
+
+The sizes follow in this order. The strip height is fixed at 63 um by
+routing, so the top reaches 53% only at a die width of about 202 um. Two
+partitions and a channel across that width make a partition about 95 um
+wide, and the area that 53% needs in a partition then makes it about 120 um
+tall. The tall shape also suits the 84 um store and the 112 um bank column.
+The die is 63 + 120 + 12 + 120 = 315 um tall.
+
+Power grid and IR drop
+======================
+
+Grid
+----
+
+A partition has M1 and M2 followpins on its rows and M5 and M6 straps. Its
+supply pins are only the M6 patches that lie under the M7 straps of the
+top. The patches are placed symmetric about the partition's vertical
+center line, so that they meet the M7 straps in all four placements, R0 and
+MY alike.
+
+Pins of this kind make each level count its own share of the drop.
+Sign-off feeds a partition at its supply pins. If whole M6 straps were pins,
+the partition's analysis would treat every point of a strap as a source,
+and the top's analysis would see the partition only as a load at its pins,
+so neither level would count the drop along the M6 straps. With patches
+under the M7 straps as the only pins, the partition's own analysis includes
+that drop.
+
+The top adds M7 straps over the whole die, which land on the partition
+patches, and M8 and M9 straps that carry power only. VDD and VSS bumps each
+lie on a 50 um grid on M9, offset from each other by 25 um in x and in y.
+No bump is placed over the keep-out. Sign-off feeds the top at the bump
+positions, which the flow writes out.
+
+IR budget
+---------
+
+The requirements allow a static drop of 3% per rail at 1.25 times the
+power-virus power. A static drop is linear in the load current, so this is
+2.4% at virus power, and the two levels share it because their drops add.
+The split is given below (at 0.63 V).
+
+===============================================  =====================  =====================
+Part                                             At virus power         At 1.25 x virus power
+===============================================  =====================  =====================
+Partition, from its supply pins                  0.8% (5.0 mV)          1.0% (6.3 mV)
+Top, from the bumps to the partition pins        1.6% (10.1 mV)         2.0% (12.6 mV)
+Total per rail                                   2.4% (15.1 mV)         3.0% (18.9 mV)
+===============================================  =====================  =====================
+
+Hot spots are judged in 10 x 10 um windows at virus power. In every window
+the top's drop at the partition pins and the partition's own drop are
+added, and the sum must not exceed 2.4%. The SRAM currents in both analyses
+come from the power figures in the memory table.
+
+Test
+====
+
+The block is fully scanned. Every flop is a scan flop, and the ASAP7 scan
+flops (SDFHx1 to SDFHx4) have only an inverting output, so a chain may
+invert its data. Chains are stitched by placement with at most 800 flops a
+chain. Each chain stays on one clock root, and no chain ends on the first
+register of a synchronizer. The SRAMs are not in the chains.
+
+The block has 40 scan port pairs. Each partition owns 8 chains and the top
+8, and the assignment to ``scan_in`` and ``scan_out`` bits is given in
+Banister-RFE interface, section 2. At the estimated 5,000 flops in a
+partition and 4,000 at the top, the chains are about 625 and 500 flops
+long.
+
+Budgets
+=======
+
+Partition ports
+---------------
+
+Every partition port is registered inside the partition, and the top keeps
+60% of the period for its transport to a partition pin. The remaining 40%
+is the partition's, from an input pin to its first register and from its
+last register to an output pin. The derivation is given below.
+
+==========================================================  ==========
+Item                                                        Budget
+==========================================================  ==========
+Period                                                      941.17 ps
+Top, launch register to partition pin (60%)                 564.7 ps
+Partition, pin to register or register to pin (40%)         376.5 ps
+Less setup uncertainty of 28 ps                             348.5 ps
+Path delay before the 5% late derate on cells and nets      332 ps
+==========================================================  ==========
+
+The partition constraints therefore set an input delay and an output delay
+of 564.7 ps, with 0 for hold. Flat timing across both levels is checked by
+the project's own script, which also sees the clock insertion delays that
+the budgets leave out.
+
+Top ports
+---------
+
+The top port budgets are those of the requirements. The ready of each
+stream takes its stream's budget. The time left inside the block is the
+period less the outside delay and the setup uncertainty, as below.
+
+=====================  ==============  ================  ================
+Interface              Ports           Outside delay     Left inside
+=====================  ==============  ================  ================
+Posting streams        ``post{s}_*``   470 ps            443 ps
+Embedding streams      ``emb{s}_*``    425 ps            488 ps
+Result stream          ``res_*``       375 ps            538 ps
+APB                    ``p*``          5 ns              4.97 ns
+=====================  ==============  ================  ================
+
+Every port is driven by a BUFx4_ASAP7_75t_R and loaded with 10 fF, and
+every port is registered at the boundary.
+
+Throughput
+----------
+
+The dense phase takes exactly 131,072/``MAC_LANES`` cycles when the streams
+do not stall, and the query interval must stay within 2% of it. The
+interval adds the frame, the query beats and a few cycles of pipeline to
+the dense phase, as below.
+
+=====================================  ============  ===========
+Term                                   16 lanes      8 lanes
+=====================================  ============  ===========
+Dense phase                            8,192         16,384
+Frame, one buffer write a cycle        64            64
+Query beats to the partitions          about 16      about 16
+Pipeline                               about 8       about 8
+Query interval                         about 8,280   about 8,472
+Excess over the dense phase            about 1.1%    about 0.5%
+Limit of 2%                            8,355         16,711
+=====================================  ============  ===========
+
+The frame takes 64 cycles because the query buffer takes one 256-bit word
+a cycle, although the four streams deliver the 64 words in 32 beats each.
+
+These figures hold when the postings of query ``n+1`` trail the sweep of
+query ``n``. A sender that must keep full rate across a query boundary
+splits its lists by doc-ID range and sends the ranges in rising order. The
+sweep reaches doc ID ``d`` about ``d/4`` cycles after it starts, and
+postings sent in rising ranges then find their bank words already swept.
+A stream whose first lists after the boundary reach across all doc IDs
+stalls for up to the length of the sweep, about 1,040 cycles (1,024
+candidates and its start), and the interval grows by as much when the
+postings are the longer phase.
+
+During the sweep, lists longer than 60 postings lose at most one posting
+slot a bank in 16 cycles, which is at most 64 of the 1,024 slots of a bank
+in one sweep. Lists of up to 60 postings lose none.
+
+Sign-off
+========
+
+Each level has its own sign-off configuration, which includes the locked
+limits of its name. The configurations are listed below.
+
+=========================  =========  ============  ==========================
+Configuration              Level      Modes         IR limit at virus power
+=========================  =========  ============  ==========================
+signoff/rfe_shard.toml     rfe_shard  func, shift   0.8%
+signoff/rfe.toml           rfe        func, shift   1.6%
+=========================  =========  ============  ==========================
+
+The testbench prints the figures below, which sign-off reads.
+
+=============================  ===============  ===================================================
+Figure                         Run              Meaning
+=============================  ===============  ===================================================
+``query_interval_cycles``      test=workload    steady-state cycles between successive queries
+``dense_cycles``               test=workload    first to last candidate beat taken in one query
+``mac_lanes``                  test=workload    ``MAC_LANES`` as read from the ID register
+``virus_start_ns``             test=virus       start of the window in which every unit is active
+``virus_end_ns``               test=virus       end of that window
+=============================  ===============  ===================================================
+
+Each figure is printed on a line of its own that starts with ``FIGURE``.
+The top's goals are ``query_interval_cycles x mac_lanes / 131,072`` at most
+1.02 and ``dense_cycles x mac_lanes`` at most 131,072. Power and IR drop at
+both levels are taken over the window of test=virus.
+
+The project's own scripts cover what the sign-off command does not measure:
+the scan shift simulation through every chain, the four-state simulation
+after reset, flat timing across the levels, the hot-spot scan and the
+floorplan check. A target that is not yet met stands in signoff/pending
+with its figure. Sizes, flop counts, utilization and pipeline cycles in
+this document are estimates until the runs recorded in runs/ replace them.
