@@ -91,9 +91,9 @@ func   0              0
 shift  1              driven by the test controller on scan_clk
 =====  =============  ==========================================
 
-The block has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``,
-each of at most 800 flops. Chains 0 to 31 run through the four partitions
-and chains 32 to 39 through the top. The scan flops have an inverting
+The block has 50 scan chains on ``scan_in[49:0]`` and ``scan_out[49:0]``,
+each of at most 800 flops. Chains 0 to 39 run through the four partitions
+and chains 40 to 49 through the top. The scan flops have an inverting
 output, so a chain may invert its data. The length and the inversion of
 each chain are read from the delivered netlist. The SRAMs are not in the
 chains.

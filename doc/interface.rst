@@ -39,8 +39,8 @@ Port                    Dir    Width  Function
 ``scan_clk``            in     1      scan shift clock, 10 ns
 ``scan_mode``           in     1      1 selects the shift mode
 ``scan_en``             in     1      scan shift enable, free in the shift mode
-``scan_in``             in     40     scan chain inputs
-``scan_out``            out    40     scan chain outputs
+``scan_in``             in     50     scan chain inputs
+``scan_out``            out    50     scan chain outputs
 ``post{s}_data``        in     64     posting stream ``s`` (0 to 3), header or posting beat
 ``post{s}_valid``       in     1
 ``post{s}_last``        in     1      last beat of a list or an end-of-query header
@@ -68,9 +68,9 @@ Port                    Dir    Width  Function
 
 In the functional mode ``scan_mode`` and ``scan_en`` are 0. In the shift
 mode ``scan_mode`` is 1, every register is clocked by ``scan_clk``, both
-resets are held inactive, and ``scan_en`` selects shifting. Chains 0 to 7
-belong to partition 0, 8 to 15 to partition 1, 16 to 23 to partition 2,
-24 to 31 to partition 3 and 32 to 39 to the top. No chain holds more than
+resets are held inactive, and ``scan_en`` selects shifting. Chains 0 to 9
+belong to partition 0, 10 to 19 to partition 1, 20 to 29 to partition 2,
+30 to 39 to partition 3 and 40 to 49 to the top. No chain holds more than
 800 registers. The scan cell has an inverting output, so a chain may
 invert its data; the scan shift test reads each chain's parity from the
 netlist. SRAMs are not in the chains.
@@ -291,7 +291,7 @@ Input                                          Response
 =============================================  =========================================================
 ``post{s}_last`` not where the count puts it   ERROR.POST_LAST[s]. Framing follows the count.
 (early, missing, or a wrong count)
-Doc ID past 4,095                              The posting is dropped and counted in DROP_COUNT.
+Doc ID past 4,095, whatever the impact         The posting is dropped and counted in DROP_COUNT.
                                                ERROR.POST_DOCID[s].
 Reserved header kind (2 or 3)                  The beat is dropped as a list of no postings.
                                                ERROR.POST_KIND[s].
@@ -381,8 +381,8 @@ Port              Dir    Width  Function
 ``scan_clk``      in     1
 ``scan_mode``     in     1
 ``scan_en``       in     1
-``scan_in``       in     8      scan chain inputs
-``scan_out``      out    8      scan chain outputs
+``scan_in``       in     10     scan chain inputs
+``scan_out``      out    10     scan chain outputs
 ``pl_valid``      in     4      posting lane ``b`` carries an entry for bank ``b``
 ``pl_eoq``        in     4      the entry is an end-of-query mark
 ``pl_word``       in     24     bank word ``c[9:4]``, 6 bits a lane
@@ -408,6 +408,6 @@ partition keeps two sets of fusion weights. After a pop in cycle ``t`` at
 its pin, ``rs_index`` and ``rs_score`` show the next result from cycle
 ``t+2``, and the top leaves at least 3 cycles between pops. The top pulses
 ``rs_release`` once the merge has taken what it needs, and ``rs_valid`` is
-0 from the cycle after. In the partition, bank ``b`` word ``w`` holds the
+0 from the second cycle after the pulse at the pin. In the partition, bank ``b`` word ``w`` holds the
 accumulators of local indices ``16w + 4f + b`` in field ``f``, and dense
 store word ``k`` holds the scores of ``4k`` to ``4k+3``.

@@ -464,11 +464,12 @@ invert its data. Chains are stitched by placement with at most 800 flops a
 chain. Each chain stays on one clock root, and no chain ends on the first
 register of a synchronizer. The SRAMs are not in the chains.
 
-The block has 40 scan port pairs. Each partition owns 8 chains and the top
-8, and the assignment to ``scan_in`` and ``scan_out`` bits is given in
-Banister-RFE interface, section 2. At the estimated 5,000 flops in a
-partition and 4,000 at the top, the chains are about 625 and 500 flops
-long.
+The block has 50 scan port pairs. Each partition owns 10 chains and the
+top 10, and the assignment to ``scan_in`` and ``scan_out`` bits is given in
+Banister-RFE interface, section 2. The first synthesis gave about 6,700
+flops in a partition and 5,900 at the top (runs/), so the chains are about
+670 and 590 flops long. Eight chains a partition, the first estimate, would
+have held 831 flops each.
 
 Budgets
 =======

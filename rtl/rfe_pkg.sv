@@ -6,7 +6,7 @@
 package rfe_pkg;
 
   // dense array
-  localparam int MAC_LANES    = 16;
+  localparam int MAC_LANES    = 8;
   localparam int DIMS         = 128;
   localparam int BEAT_BYTES   = 16;
   localparam int BEATS_PER_CAND = DIMS / BEAT_BYTES;
@@ -22,8 +22,8 @@ package rfe_pkg;
   localparam int LANE_DEPTH   = 8;
 
   // scan
-  localparam int SHARD_CHAINS = 8;
-  localparam int TOP_CHAINS   = 8;
+  localparam int SHARD_CHAINS = 10;
+  localparam int TOP_CHAINS   = 10;
   localparam int SCAN_CHAINS  = SHARDS * SHARD_CHAINS + TOP_CHAINS;
 
   // identification

@@ -1,0 +1,175 @@
+// ==========================================================================
+// rfe_emb_lane.sv
+// Embedding stream framing and partition embedding lane
+// ==========================================================================
+
+module rfe_emb_lane
+  import rfe_pkg::*;
+(
+  input  logic          clk,
+  input  logic          reset,
+  input  logic          reset_next,
+
+  input  logic [127:0]  emb_data,
+  input  logic          emb_valid,
+  input  logic          emb_last,
+  output logic          emb_ready,
+
+  input  logic          load_open,
+  output logic          frame_start,
+  output logic          write_request,
+  output logic [3:0]    write_row,
+  output logic [255:0]  write_data,
+  input  logic          write_grant,
+
+  output logic          credit_ok,
+  output logic          query_wait,
+  input  logic          query_issue,
+  input  logic          query_return,
+  input  logic [127:0]  query_data,
+  input  logic          query_sent,
+
+  output logic          eb_valid,
+  output logic          eb_query,
+  output logic [127:0]  eb_data,
+  input  logic          eb_credit,
+
+  output logic          last_error
+);
+
+  localparam logic [13:0] FRAME_BEATS = 14'd32;
+  localparam logic [13:0] FINAL_BEAT  = 14'd8223;
+
+  // ------------------------------------------------------------------------
+  // Port register
+  // ------------------------------------------------------------------------
+
+  logic [13:0]  beat;
+  logic [1:0]   held;
+  logic [14:0]  beat_ahead;
+  logic [13:0]  port_beat;
+  logic         frame_risk;
+  logic         push;
+  logic         head_valid;
+  logic [128:0] head;
+  logic [127:0] head_data;
+  logic         head_last;
+  logic         pop;
+
+  // The next beat at the port follows the beats held in the port register,
+  // which keeps the input valid out of this count. Frame beats are taken
+  // only while the query buffer is open for loading.
+  assign beat_ahead = {1'b0, beat} + {13'd0, held};
+  assign port_beat  = (beat_ahead > {1'b0, FINAL_BEAT}) ? 14'(beat_ahead - 15'd8224) : beat_ahead[13:0];
+  assign frame_risk = (port_beat < FRAME_BEATS) | (port_beat == FINAL_BEAT);
+  assign push       = emb_valid & emb_ready;
+
+  rfe_port_buffer #(
+    .WIDTH (129)
+  ) u_port (
+    .clk         (clk),
+    .reset       (reset),
+    .reset_next  (reset_next),
+    .accept_next (~frame_risk | load_open),
+    .single      (1'b0),
+    .in_valid    (emb_valid),
+    .in_data     ({emb_last, emb_data}),
+    .in_ready    (emb_ready),
+    .out_valid   (head_valid),
+    .out_data    (head),
+    .out_pop     (pop),
+    .count       (held)
+  );
+
+  assign head_data = head[127:0];
+  assign head_last = head[128];
+  assign frame_start = push & (port_beat == 14'd0);
+
+  // ------------------------------------------------------------------------
+  // Framing by count
+  // ------------------------------------------------------------------------
+
+  logic         in_frame;
+  logic         expected_last;
+  logic         candidates_open;
+  logic [3:0]   credit;
+  logic         credit_return;
+  logic         forward;
+  logic [127:0] low_half;
+
+  assign in_frame      = (beat < FRAME_BEATS);
+  assign expected_last = (beat == 14'd31) | (~in_frame & (beat[2:0] == 3'd7));
+
+  // frame words: the even beat waits in a register for the odd one
+  assign write_request = head_valid & in_frame & beat[0];
+  assign write_row     = beat[4:1];
+  assign write_data    = {head_data, low_half};
+
+  // candidates follow the query beats, never in a cycle that returns one
+  assign forward = head_valid & ~in_frame & candidates_open & credit_ok & ~query_return;
+
+  assign pop = (head_valid & in_frame & ~beat[0]) | (write_request & write_grant) | forward;
+
+  always_ff @(posedge clk) begin
+    if (head_valid && in_frame && !beat[0]) begin
+      low_half <= head_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat            <= 14'd0;
+      candidates_open <= 1'b0;
+      last_error      <= 1'b0;
+    end else begin
+      if (pop) begin
+        beat <= (beat == FINAL_BEAT) ? 14'd0 : (beat + 14'd1);
+      end
+
+      if (pop && (beat == FINAL_BEAT)) begin
+        candidates_open <= 1'b0;
+      end else if (query_sent) begin
+        candidates_open <= 1'b1;
+      end
+
+      last_error <= pop & (head_last != expected_last);
+    end
+  end
+
+  assign query_wait = ~candidates_open;
+
+  // ------------------------------------------------------------------------
+  // Embedding lane to the partition
+  // ------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_return <= 1'b0;
+      credit        <= 4'(LANE_DEPTH);
+    end else begin
+      credit_return <= eb_credit;
+      credit        <= credit - {3'b000, (query_issue | forward)} + {3'b000, credit_return};
+    end
+  end
+
+  assign credit_ok = (credit != 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      eb_valid <= 1'b0;
+      eb_query <= 1'b0;
+    end else begin
+      eb_valid <= query_return | forward;
+      eb_query <= query_return;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (query_return) begin
+      eb_data <= query_data;
+    end else if (forward) begin
+      eb_data <= head_data;
+    end
+  end
+
+endmodule
