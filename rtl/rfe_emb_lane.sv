@@ -48,7 +48,11 @@ module rfe_emb_lane
   logic [1:0]   held;
   logic [14:0]  beat_ahead;
   logic [13:0]  port_beat;
-  logic         frame_risk;
+  logic [13:0]  following_beat;
+  logic         accept_same;
+  logic         accept_following;
+  logic         accept_next;
+  logic         candidates_open;
   logic         push;
   logic         head_valid;
   logic [128:0] head;
@@ -56,13 +60,19 @@ module rfe_emb_lane
   logic         head_last;
   logic         pop;
 
-  // The next beat at the port follows the beats held in the port register,
-  // which keeps the input valid out of this count. Frame beats are taken
-  // only while the query buffer is open for loading.
-  assign beat_ahead = {1'b0, beat} + {13'd0, held};
-  assign port_beat  = (beat_ahead > {1'b0, FINAL_BEAT}) ? 14'(beat_ahead - 15'd8224) : beat_ahead[13:0];
-  assign frame_risk = (port_beat < FRAME_BEATS) | (port_beat == FINAL_BEAT);
-  assign push       = emb_valid & emb_ready;
+  // The beat at the port follows the beats held in the port register.
+  // Frame beats are taken only while the query buffer is open for loading,
+  // and candidate beats only once the query beats have gone out, so that
+  // no candidate waits in the port register through the query beats. The
+  // ready of the next cycle depends on whether a beat is taken in this one,
+  // so both answers are formed from registers and the transfer selects one.
+  assign beat_ahead       = {1'b0, beat} + {13'd0, held};
+  assign port_beat        = (beat_ahead > {1'b0, FINAL_BEAT}) ? 14'(beat_ahead - 15'd8224) : beat_ahead[13:0];
+  assign following_beat   = (port_beat == FINAL_BEAT) ? 14'd0 : (port_beat + 14'd1);
+  assign accept_same      = (port_beat < FRAME_BEATS) ? load_open : candidates_open;
+  assign accept_following = (following_beat < FRAME_BEATS) ? load_open : candidates_open;
+  assign push             = emb_valid & emb_ready;
+  assign accept_next      = push ? accept_following : accept_same;
 
   rfe_port_buffer #(
     .WIDTH (129)
@@ -70,7 +80,7 @@ module rfe_emb_lane
     .clk         (clk),
     .reset       (reset),
     .reset_next  (reset_next),
-    .accept_next (~frame_risk | load_open),
+    .accept_next (accept_next),
     .single      (1'b0),
     .in_valid    (emb_valid),
     .in_data     ({emb_last, emb_data}),
@@ -91,7 +101,6 @@ module rfe_emb_lane
 
   logic         in_frame;
   logic         expected_last;
-  logic         candidates_open;
   logic [3:0]   credit;
   logic         credit_return;
   logic         forward;

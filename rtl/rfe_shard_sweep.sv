@@ -98,11 +98,15 @@ module rfe_shard_sweep
     end
   end
 
+  logic [63:0] bank_word;
+
+  assign bank_word = bank_data[bank];
+
   always_ff @(posedge clk) begin
     cand_last   <= (index == 10'd1023);
     cand_index  <= index;
     cand_dense  <= store_data[32*index[1:0] +: 23];
-    cand_sparse <= bank_data[bank][16*index[3:2] +: 16];
+    cand_sparse <= bank_word[16*index[3:2] +: 16];
   end
 
 endmodule
