@@ -70,7 +70,9 @@ been run yet.
        without a posting and takes the port after 16 cycles. Lists of up to
        60 postings lose no slot and longer lists at most one a bank in 16
        cycles, as the specification states.
-     - * test=virus (slots taken during the sweep)
+     - * test=virus (no posting slot lost during the sweep with lists of 60)
+       * test=banks (a list of 800 postings loses at most one slot a bank
+         in 16 cycles)
        * tests/sweep_loss_tb.sv (loss with long lists)
    * - 4
      - Stream 0 starts query n+1 with a posting for word 0 while stream 1

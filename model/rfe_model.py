@@ -40,10 +40,6 @@ ERR_POST_KIND = 8
 ERR_EMB_LAST = 12
 
 
-class AmbiguousInput(Exception):
-    """Input whose outcome the specification leaves open."""
-
-
 # ------------------------------------------------------------------------
 # Query frame
 # ------------------------------------------------------------------------
@@ -247,8 +243,6 @@ def decode_postings(beats):
                 impact = field & 0xFF
                 doc = (doc if i > 0 else base) + delta
                 if doc >= DOCS:
-                    if impact == 0:
-                        raise AmbiguousInput("posting with impact 0 past doc ID 4095")
                     post_docid = True
                     dropped += 1
                 elif impact != 0:
@@ -495,11 +489,11 @@ def selftest(break_expectation=False):
     expect("clean flags", (flags, dropped), ((False, False, False), 0))
 
     # malformed input
-    stream = list_beats(1, 4090, [(3, 1), (3, 2), (3, 3)])
+    stream = list_beats(1, 4090, [(3, 1), (3, 2), (3, 3), (0, 0)])
     stream[1] = (stream[1][0], 0)
     stream += [(header_beat(2, count=8), 1), end_beat()]
     queries, _, flags, dropped = decode_postings(stream)
-    expect("drop past 4095", (queries[0], dropped), ([(4093, 1, 1)], 2))
+    expect("drop past 4095", (queries[0], dropped), ([(4093, 1, 1)], 3))
     expect("error flags", flags, (True, True, True))
 
     # tie of equal scores across partitions and within one

@@ -195,12 +195,18 @@ module rfe_tb;
   longint range_high      [STREAMS];
   longint range_stalls    [STREAMS];
   longint range_end       [STREAMS];
+  longint range_first_stall [STREAMS];
+  longint range_last_stall  [STREAMS];
+  longint watch_stalls    [STREAMS];
+  longint watch_first_stall [STREAMS];
   longint emb_taken       [STREAMS];
   longint emb_stall_run   [STREAMS];
   longint emb_stall_max   [STREAMS];
   longint first_candidate [MAX_QUERIES];
   longint last_candidate  [MAX_QUERIES];
+  longint dense_end       [MAX_QUERIES];
   realtime first_candidate_time [MAX_QUERIES];
+  bit     watch_on;
   longint reset_rise_cycle;
   longint first_emb_after_reset [STREAMS];
 
@@ -217,6 +223,16 @@ module rfe_tb;
           post_stalls[s]++;
           if (post_taken[s] >= range_low[s] && post_taken[s] < range_high[s]) begin
             range_stalls[s]++;
+            if (range_first_stall[s] < 0) begin
+              range_first_stall[s] = cycle;
+            end
+            range_last_stall[s] = cycle;
+          end
+          if (watch_on) begin
+            watch_stalls[s]++;
+            if (watch_first_stall[s] < 0) begin
+              watch_first_stall[s] = cycle;
+            end
           end
         end
         if (post_valid[s] && post_ready[s]) begin
@@ -275,6 +291,9 @@ module rfe_tb;
           end
           if (s == 0 && number < MAX_QUERIES && index == QUERY_BEATS - 1) begin
             last_candidate[number] = cycle;
+          end
+          if (number < MAX_QUERIES && index == QUERY_BEATS - 1) begin
+            dense_end[number] = cycle;
           end
           emb_taken[s]++;
           last_progress = cycle;
@@ -560,6 +579,41 @@ module rfe_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // index that the next beat built for stream s will have
+  function automatic longint next_post_beat(int s);
+    return post_taken[s] + sb.post_queue[s].size() + (post_shown[s] ? 1 : 0) + sb.build_post[s].size();
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Sweep timing
+  // ------------------------------------------------------------------------
+
+  // From the last candidate beat of a query to its first result: the dense
+  // pipeline, the sweep of 1,024 candidates, fusion and the first merge
+  // round. The pipeline outside the sweep measures 39 cycles.
+  localparam int SWEEP_CANDIDATES = 1024;
+  localparam int SWEEP_PIPELINE   = 56;
+
+  function automatic longint sweep_latency(int q);
+    if (dense_end[q] < 0 || first_result_cycle[q] < 0) begin
+      bench_bug($sformatf("sweep latency of query %0d not measured", q));
+    end
+    return first_result_cycle[q] - dense_end[q];
+  endfunction
+
+  // A sweep whose banks carry no posting is never held off, so it takes
+  // exactly 1,024 cycles plus the pipeline.
+  function automatic longint check_idle_sweep(int q);
+    longint latency;
+    latency = sweep_latency(q);
+    $display("sweep of query %0d with idle banks: first result %0d cycles after the last candidate", q, latency);
+    if (latency > SWEEP_CANDIDATES + SWEEP_PIPELINE) begin
+      fail($sformatf("sweep of query %0d with idle banks takes %0d cycles to its first result, more than %0d",
+                     q, latency, SWEEP_CANDIDATES + SWEEP_PIPELINE));
+    end
+    return latency;
+  endfunction
+
   // keeps the embedding senders fed without holding many queries in memory
   task automatic wait_queue_below(input int beats);
     while (sb.emb_queue[0].size() >= beats) begin
@@ -584,6 +638,8 @@ module rfe_tb;
     end
   endtask
 
+  // QUERY_COUNT is checked in full, but no run reaches its upper bytes:
+  // 256 queries take over a minute of simulation.
   task automatic check_idle_registers();
     expect_register(REG_STATUS, 32'd0, 32'h000F_01FF, "STATUS");
     expect_register(REG_QUERY_COUNT, 32'(sb.query_number), 32'hFFFF_FFFF, "QUERY_COUNT");
@@ -600,12 +656,18 @@ module rfe_tb;
       range_high[s] = -1;
       range_stalls[s] = 0;
       range_end[s] = -1;
+      range_first_stall[s] = -1;
+      range_last_stall[s] = -1;
+      watch_stalls[s] = 0;
+      watch_first_stall[s] = -1;
       emb_taken[s] = 0;
     end
     results_taken = 0;
+    watch_on = 1'b0;
     for (int q = 0; q < MAX_QUERIES; q++) begin
       first_candidate[q] = -1;
       last_candidate[q] = -1;
+      dense_end[q] = -1;
       first_result_cycle[q] = -1;
     end
   endfunction
@@ -762,6 +824,7 @@ module rfe_tb;
     res_ready_mode = READY_HIGH;
     wait_results();
     check_idle_registers();
+    void'(check_idle_sweep(0));
   endtask
 
   // ------------------------------------------------------------------------
@@ -811,13 +874,12 @@ module rfe_tb;
   task automatic run_virus();
     longint window_start;
     longint window_end;
-    longint posts_start  [STREAMS];
-    longint posts_end    [STREAMS];
-    longint stalls_start [STREAMS];
-    longint stalls_end   [STREAMS];
-    longint long_beats;
+    longint posts_start [STREAMS];
+    longint posts_end   [STREAMS];
+    longint lost        [STREAMS];
+    longint loaded;
+    longint idle;
     real    rate;
-    real    loss;
     start_normal();
     read_id();
     set_limit(2);
@@ -838,18 +900,13 @@ module rfe_tb;
       end
     end
 
-    // Query 1 sends 42 lists of 60, one list of 800 postings late in the
-    // sweep of query 0, whose doc IDs still trail it, then lists of 60.
+    // query 1 sends conflict-free lists of 60 from the start of the sweep
+    // of query 0 to well past its end, every stream at full rate
     while (last_candidate[0] < 0) begin
       @(posedge clk);
     end
-    long_beats = 1 + 800 / 4;
     for (int s = 0; s < STREAMS; s++) begin
-      sb.add_trailing_lists(s, 0, 42, 5, 1'b1, 1, 255);
-      range_low[s] = post_taken[s] + sb.post_queue[s].size() + (post_shown[s] ? 1 : 0) + sb.build_post[s].size();
-      range_high[s] = range_low[s] + long_beats + 16;
-      sb.add_long_list(s, 800);
-      sb.add_trailing_lists(s, 55, 480, 5, 1'b1, 1, 255);
+      sb.add_trailing_lists(s, 0, 480, 5, 1'b1, 1, 255);
       sb.add_end(s);
     end
     sb.finish_query();
@@ -859,71 +916,71 @@ module rfe_tb;
       @(posedge clk);
     end
     window_start = cycle;
+    watch_on = 1'b1;
     for (int s = 0; s < STREAMS; s++) begin
       posts_start[s] = post_taken[s];
-    end
-    wait_cycles(64);
-    for (int s = 0; s < STREAMS; s++) begin
-      stalls_start[s] = post_stalls[s] - range_stalls[s];
     end
     while (first_result_cycle[0] < 0) begin
       @(posedge clk);
     end
     window_end = cycle;
+    watch_on = 1'b0;
     for (int s = 0; s < STREAMS; s++) begin
       posts_end[s] = post_taken[s];
-      stalls_end[s] = post_stalls[s] - range_stalls[s];
+      lost[s] = watch_stalls[s];
     end
     wait_results();
     check_idle_registers();
 
     // Each header of a list of 60 leaves its four banks a cycle without a
-    // posting in every 16, so the sweep never waits 16 cycles and takes no
-    // slot; only the first lists may wait for the sweep to pass their bank
-    // words. In the list of 800 the sweep takes the read port after 16
-    // cycles of waiting, so each bank loses a slot in about every 17 cycles,
-    // and it may still do so once in the list that follows.
+    // posting in every 16, which the sweep takes before it has waited 16
+    // cycles. Once frame 1 is complete and its postings are released,
+    // query 1 therefore sees ready high in every cycle of the sweep in which
+    // it offers a beat, and the sweep is not slowed.
     $display("virus window %0d cycles", window_end - window_start);
     if (window_end - window_start < 900) begin
       fail("sweep window of query 0 shorter than 900 cycles");
     end
     for (int s = 0; s < STREAMS; s++) begin
       rate = real'(posts_end[s] - posts_start[s]) / real'(window_end - window_start);
-      loss = 16.0 * real'(range_stalls[s]) / real'(range_stalls[s] + long_beats + 16);
       $display("virus window: posting stream %0d takes %0.3f beats a cycle, %0d stalls in lists of 60",
-               s, rate, stalls_end[s] - stalls_start[s]);
-      $display("virus window: posting stream %0d loses %0.3f slots a bank in 16 cycles in the list of 800",
-               s, loss);
-      if (stalls_end[s] != stalls_start[s]) begin
-        fail($sformatf("posting stream %0d loses slots to the sweep with lists of 60", s));
+               s, rate, lost[s]);
+      if (lost[s] != 0) begin
+        fail($sformatf("posting stream %0d loses %0d slots in lists of 60 during the sweep, first in cycle %0d",
+                       s, lost[s], watch_first_stall[s]));
       end
-      if (range_end[s] < 0 || range_end[s] > first_result_cycle[0] - 48) begin
-        fail($sformatf("list of 800 on stream %0d ends in cycle %0d, the first result of query 0 comes in %0d",
-                       s, range_end[s], first_result_cycle[0]));
-      end
-      if (loss > 1.0) begin
-        fail($sformatf("posting stream %0d loses more than one slot a bank in 16 cycles", s));
-      end
-      if (range_stalls[s] < long_beats / 64) begin
-        fail($sformatf("sweep does not take the read port from the list of 800 on stream %0d", s));
-      end
+    end
+    idle = check_idle_sweep(1);
+    loaded = sweep_latency(0);
+    $display("sweep of query 0 under lists of 60: first result %0d cycles after the last candidate", loaded);
+    if (loaded > idle + 4) begin
+      fail($sformatf("lists of 60 slow the sweep by %0d cycles", loaded - idle));
     end
     $display("FIGURE virus_start_ns %0.3f", first_candidate_time[1] / 1.0ns);
     $display("FIGURE virus_end_ns %0.3f", first_result_time[0] / 1.0ns);
   endtask
 
   // ------------------------------------------------------------------------
-  // banks: conflicts and forwarding in all 16 banks
+  // banks: conflicts and forwarding in all 16 banks, then the sweep of
+  // query 1 against a long list of query 2
   // ------------------------------------------------------------------------
+
+  localparam int LONG_POSTINGS = 800;
 
   task automatic run_banks();
     int word [4][4];
     int index;
     int docs [$];
     int impacts [$];
+    longint long_beats;
+    longint spacing;
+    longint loaded;
+    longint idle;
+    longint allowed;
+    real    loss;
     start_normal();
     read_id();
-    set_limit(2);
+    set_limit(3);
     res_ready_mode = READY_RANDOM;
     for (int q = 0; q < 2; q++) begin
       sb.reset_knobs();
@@ -957,8 +1014,67 @@ module rfe_tb;
       end
       sb.finish_query();
     end
+
+    // Query 2 sends 42 conflict-free lists of 60, then one list of 800
+    // postings without a header late in the sweep of query 1, whose doc IDs
+    // still trail it, then lists of 60.
+    sb.reset_knobs();
+    sb.make_query();
+    while (last_candidate[1] < 0) begin
+      @(posedge clk);
+    end
+    long_beats = 1 + LONG_POSTINGS / 4;
+    for (int s = 0; s < STREAMS; s++) begin
+      sb.add_trailing_lists(s, 0, 42, 5, 1'b1, 1, 255);
+      range_low[s] = next_post_beat(s);
+      range_high[s] = range_low[s] + long_beats + 16;
+      sb.add_long_list(s, LONG_POSTINGS);
+      sb.add_trailing_lists(s, 55, 120, 5, 1'b1, 1, 255);
+      sb.add_end(s);
+    end
+    sb.finish_query();
     wait_results();
     check_idle_registers();
+
+    // In the list of 800 the sweep takes the read port once it has waited
+    // 16 cycles, so each bank loses one slot in 17 cycles, and it may still
+    // do so once in the list that follows. The lane buffers hide the first
+    // few losses from the port, and the stalls that follow come 17 cycles
+    // apart. Closer than 16 breaks the bound of one slot in 16 cycles, and
+    // wider than 18 means that the sweep waited longer than 16 cycles.
+    for (int s = 0; s < STREAMS; s++) begin
+      loss = 16.0 * real'(range_stalls[s]) / real'(range_stalls[s] + long_beats + 16);
+      spacing = range_stalls[s] > 1 ? (range_last_stall[s] - range_first_stall[s]) * 10 / (range_stalls[s] - 1) : 0;
+      $display("list of %0d on stream %0d: %0d stalls %0d.%0d cycles apart, %0.3f slots a bank in 16 cycles",
+               LONG_POSTINGS, s, range_stalls[s], spacing / 10, spacing % 10, loss);
+      if (range_end[s] < 0 || range_end[s] > first_result_cycle[1] - 48) begin
+        fail($sformatf("list of %0d on stream %0d ends in cycle %0d, the first result of query 1 comes in %0d",
+                       LONG_POSTINGS, s, range_end[s], first_result_cycle[1]));
+      end
+      if (loss > 1.0) begin
+        fail($sformatf("posting stream %0d loses more than one slot a bank in 16 cycles", s));
+      end
+      if (range_stalls[s] < long_beats / 32) begin
+        fail($sformatf("sweep takes the read port only %0d times from the list of %0d on stream %0d",
+                       range_stalls[s], LONG_POSTINGS, s));
+      end
+      if (spacing < 160 || spacing > 180) begin
+        fail($sformatf("sweep takes the read port from the list on stream %0d every %0d.%0d cycles, not every 17",
+                       s, spacing / 10, spacing % 10));
+      end
+    end
+
+    // Under the list each bank word costs the sweep one cycle more, and the
+    // first wait up to 16.
+    idle = check_idle_sweep(2);
+    loaded = sweep_latency(1);
+    allowed = idle + long_beats / 16 + 24;
+    $display("sweep of query 1 under the list of %0d: first result %0d cycles after the last candidate",
+             LONG_POSTINGS, loaded);
+    if (loaded > allowed) begin
+      fail($sformatf("sweep of query 1 under the list of %0d takes %0d cycles to its first result, more than %0d",
+                     LONG_POSTINGS, loaded, allowed));
+    end
   endtask
 
   // ------------------------------------------------------------------------
@@ -1230,6 +1346,13 @@ module rfe_tb;
     impacts = '{7};
     sb.add_list(1, 23, 4095, deltas, impacts);
     sb.add_random_lists(1, 2, 8);
+
+    // Full lists past doc ID 4,095 here and on stream 3 take DROP_COUNT
+    // past 65,535, so that its second and third bytes count. The top byte
+    // would need 2^24 drops and is not reached.
+    sb.post_gap_percent = 0;
+    sb.add_drop_lists(1, 9, 255, 0, 255);
+    sb.post_gap_percent = 20;
     sb.add_end(1);
 
     // stream 2: reserved kinds and wrong counts
@@ -1248,8 +1371,15 @@ module rfe_tb;
     sb.add_random_lists(2, 2, 8);
     sb.add_end(2);
 
-    // stream 3: end-of-query sb.header without last
+    // stream 3: postings of impact 0 past doc ID 4,095, which are dropped
+    // and counted as well, and an end-of-query header without last
     sb.add_random_lists(3, 2, 8);
+    deltas = '{0, 1, 0, 3};
+    impacts = '{0, 0, 0, 0};
+    sb.add_list(3, 24, 4095, deltas, impacts);
+    sb.post_gap_percent = 0;
+    sb.add_drop_lists(3, 9, 3, 0, 0);
+    sb.post_gap_percent = 20;
     sb.post_push(3, {2'b01, 62'd0}, 1'b0);
     sb.finish_query();
 
@@ -1260,8 +1390,8 @@ module rfe_tb;
       @(posedge clk);
     end
     $display("malformed query: ERROR %h, %0d postings dropped", sb.expected_error, sb.expected_drops);
-    if (sb.expected_error != 16'h742D) begin
-      bench_bug($sformatf("malformed query sets %h in the model", sb.expected_error));
+    if (sb.expected_error != 16'h74AD || sb.expected_drops <= 65535) begin
+      bench_bug($sformatf("malformed query sets %h and drops %0d in the model", sb.expected_error, sb.expected_drops));
     end
     expect_register(REG_ERROR, {16'd0, sb.expected_error}, 32'h0000_FFFF, "ERROR");
     expect_register(REG_DROP_COUNT, 32'(sb.expected_drops), 32'hFFFF_FFFF, "DROP_COUNT");

@@ -256,9 +256,6 @@ package rfe_tb_pkg;
               impact = int'(posting[16 * k +: 8]);
               doc += delta;
               if (doc >= DOCS) begin
-                if (impact == 0) begin
-                  bench_bug("impact 0 past doc ID 4095 has no stated outcome");
-                end
                 expected_drops++;
                 expected_error[ERR_POST_DOCID + s] = 1'b1;
               end else begin
@@ -535,6 +532,21 @@ package rfe_tb_pkg;
         impacts.push_back(random_range(1, 255));
       end
       add_list(s, random_range(0, TERMS - 1), 0, deltas, impacts);
+    endfunction
+
+    // full lists of 4,095 postings that all fall past doc ID 4,095
+    function void add_drop_lists(int s, int lists, int max_delta, int impact_low, int impact_high);
+      int deltas [$];
+      int impacts [$];
+      for (int j = 0; j < lists; j++) begin
+        deltas.delete();
+        impacts.delete();
+        for (int i = 0; i < 4095; i++) begin
+          deltas.push_back(i == 0 ? random_range(1, 255) : random_range(0, max_delta));
+          impacts.push_back(random_range(impact_low, impact_high));
+        end
+        add_list(s, random_range(0, TERMS - 1), DOCS - 1, deltas, impacts);
+      end
     endfunction
 
     function void add_random_lists(int s, int lists, int max_count);
