@@ -1,0 +1,74 @@
+# ==========================================================================
+# place.tcl
+# Timing-driven placement, scan stitching, repair and legalization
+# ==========================================================================
+
+source flow/common.tcl
+source flow/stitch.tcl
+load_stage $build_dir/4_scan.odb
+read_sdc $::env(SDC)
+set_parasitic_model
+
+# --------------------------------------------------------------------------
+# Global placement
+# --------------------------------------------------------------------------
+
+# A first pass without pins gives the pin placer cell positions to aim at
+global_placement -skip_io -density $place_density
+place_level_pins
+global_placement -timing_driven -density $place_density
+
+# --------------------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------------------
+
+stitch_scan_chains
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+report_stage_timing 5_place.repair_design
+
+repair_timing -setup -repair_tns 100
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Legalization
+# --------------------------------------------------------------------------
+
+# Port buffers crowd the pin edges of the top: allow a longer move there
+if {[catch {detailed_placement}]} {
+  puts "flow: place: legalization retried with a wider search"
+  detailed_placement -max_displacement {5000 1000}
+}
+optimize_mirroring
+
+# Legalization moves cells and stretches wires: repair once more on the
+# legal placement, slews last since sizing for speed can break them, then
+# legalize what the repair added
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+repair_design
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+report_stage_timing 5_place
+report_stage_area 5_place
+write_db $build_dir/5_place.odb
+write_def $build_dir/5_place.def
+write_verilog $build_dir/5_place.v
+
+# --------------------------------------------------------------------------
+# Congestion probe
+# --------------------------------------------------------------------------
+
+# Global routing only measures overflow here; the database stays as placed
+set_global_routing_layer_adjustment M2-$max_signal_layer 0.25
+global_route -allow_congestion -congestion_iterations $route_probe_iterations -verbose \
+  -congestion_report_file $build_dir/5_place.congestion.rpt
+report_congestion 5_place

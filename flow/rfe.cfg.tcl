@@ -1,0 +1,273 @@
+# ==========================================================================
+# rfe.cfg.tcl
+# Top-level settings for the implementation stages
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------------
+
+# The partitions set the die: two by two with channels between them, and a
+# north strip for the query buffers and most of the top's own logic
+set utilization    0.53
+set channel_min    12.0
+set strip_min_height  63.0
+set query_channel     24.0
+set core_margin    {2.16 2.16}
+set tap_distance   25
+set macro_halo     2.0
+
+# Free strip beyond the halo at each SRAM pin edge for about five hold
+# buffers an input
+set pin_strip_width 2.0
+
+# Clear corner for the package's fiducial, free of cells and of M1 to M7
+set keepout_size   30.0
+set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+
+set max_signal_layer M7
+set max_supply_layer M9
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Pin side by name pattern, first match wins
+set pin_sides {
+  post*    west
+  emb*     west
+  res_*    east
+  clk      north
+  rst_n    north
+  scan*    north
+  pclk     south
+  presetn  south
+  p*       south
+}
+
+# --------------------------------------------------------------------------
+# Supply
+# --------------------------------------------------------------------------
+
+# M7 straps land on the partitions' M6 patches: VDD on each partition's
+# vertical centre line and every pitch from it, VSS half a pitch away
+set top_strap_pitch 10.8
+set top_strap_width 0.544
+
+# Bumps on M9, each rail on a 50 um lattice from 25 um, VSS 25 um east of VDD
+set bump_pitch  50.0
+set bump_offset 25.0
+set bump_strap_width 1.6
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+# Chains take the scan inputs that the RTL leaves free, one each
+set scan_chain_max  800
+set sync_first_stage {*stage1*}
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+
+set place_density 0.60
+
+# Each rip-up round of the congestion probe takes over a minute at the top
+set route_probe_iterations 8
+
+# --------------------------------------------------------------------------
+# Die size
+# --------------------------------------------------------------------------
+
+# Partitions repeat at a whole number of M7 strap pitches, so that one strap
+# grid lands on the supply patches of every copy, R0 or MY
+proc partition_channel {} {
+  global channel_min top_strap_pitch
+  set width [expr {[[partition_master] getWidth] / 1000.0}]
+  set pitch [expr {ceil(($width + $channel_min) / $top_strap_pitch - 1e-6) * $top_strap_pitch}]
+  return [expr {round(($pitch - $width) * 1000) / 1000.0}]
+}
+
+proc partition_master {} {
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getName] eq "rfe_shard"} {
+        return $master
+      }
+    }
+  }
+  error "floorplan: no rfe_shard view"
+}
+
+# Width: two partitions and the channel. Height: two partitions, the channel
+# and the north strip, which grows past its minimum only if the top's cells
+# and SRAMs would fill more than the target share of the area left free.
+proc level_core_size {cell_area macro_area} {
+  global strip_min_height utilization keepout_size
+  set partition_channel [partition_channel]
+  set master [partition_master]
+  set width [expr {[$master getWidth] / 1000.0}]
+  set height [expr {[$master getHeight] / 1000.0}]
+  set partitions [expr {4 * $width * $height}]
+  set own_area [expr {$cell_area + $macro_area - $partitions}]
+
+  set core_width [expr {ceil((2 * $width + $partition_channel) / 0.054 - 1e-6) * 0.054}]
+  set core_width [expr {round($core_width * 1000) / 1000.0}]
+  set lower [expr {2 * $height + $partition_channel}]
+  set needed [expr {($own_area / $utilization + $partitions + $keepout_size * $keepout_size) / $core_width - $lower}]
+  set strip [expr {max($strip_min_height, $needed)}]
+  set core_height [expr {ceil(($lower + $strip) / 0.27) * 0.27}]
+  return [list $core_width $core_height]
+}
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+# Partition s sits at row s / 2 (north first) and column s % 2 (west first).
+# The east column is mirrored, so that every clock pin faces the vertical
+# channel. Query buffers stand in the middle of the north strip against the
+# north edge, and the result FIFO at its east end beside the keep-out.
+proc place_level_macros {} {
+  global macro_halo keepout_size query_channel
+  set partition_channel [partition_channel]
+  set core [[block] getCoreArea]
+  set die [[block] getDieArea]
+  set x0 [expr {[$core xMin] / 1000.0}]
+  set y0 [expr {[$core yMin] / 1000.0}]
+  set x1 [expr {[$core xMax] / 1000.0}]
+  set y1 [expr {[$core yMax] / 1000.0}]
+
+  set partitions {}
+  set queries {}
+  set fifos {}
+  foreach inst [[block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "rfe_shard"} {
+      lappend partitions $inst
+    } elseif {[string match fakeram7_* $master]} {
+      lappend queries $inst
+    } elseif {[string match fakeram_* $master]} {
+      lappend fifos $inst
+    }
+  }
+
+  set width [expr {[[[lindex $partitions 0] getMaster] getWidth] / 1000.0}]
+  set height [expr {[[[lindex $partitions 0] getMaster] getHeight] / 1000.0}]
+  foreach inst [sort_by_name $partitions] {
+    regexp {([0-9]+)$} [$inst getName] -> index
+    set row [expr {$index / 2}]
+    set column [expr {$index % 2}]
+    set x [expr {$x0 + $column * ($width + $partition_channel)}]
+    set y [expr {$y0 + (1 - $row) * ($height + $partition_channel)}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] \
+      -orientation [expr {$column ? "MY" : "R0"}]
+  }
+
+  # The two query buffers face each other across a channel for the logic
+  # that feeds both, so that neither is a strip's length from it
+  set middle [expr {($x0 + $x1) / 2.0}]
+  set side east
+  foreach inst [sort_by_name $queries] {
+    set ram_width [expr {[[$inst getMaster] getWidth] / 1000.0}]
+    set ram_height [expr {[[$inst getMaster] getHeight] / 1000.0}]
+    if {$side eq "east"} {
+      place_macro_facing $inst [expr {$middle - $query_channel / 2 - $ram_width}] [expr {$y1 - $ram_height}] east
+      set side west
+    } else {
+      place_macro_facing $inst [expr {$middle + $query_channel / 2}] [expr {$y1 - $ram_height}] west
+    }
+  }
+
+  set right [expr {[$die xMax] / 1000.0 - $keepout_size - $macro_halo}]
+  foreach inst $fifos {
+    set ram_width [expr {[[$inst getMaster] getWidth] / 1000.0}]
+    set ram_height [expr {[[$inst getMaster] getHeight] / 1000.0}]
+    place_macro_facing $inst [expr {$right - $ram_width}] [expr {$y1 - $ram_height}] west
+  }
+
+  add_keepout
+}
+
+# Placement blockage and M1 to M7 routing blockage in the die's NE corner
+proc add_keepout {} {
+  global keepout_size keepout_layers
+  set die [[block] getDieArea]
+  set size [expr {round($keepout_size * 1000)}]
+  set kx0 [expr {[$die xMax] - $size}]
+  set ky0 [expr {[$die yMax] - $size}]
+  odb::dbBlockage_create [block] $kx0 $ky0 [$die xMax] [$die yMax]
+  set tech [[ord::get_db] getTech]
+  foreach layer $keepout_layers {
+    odb::dbObstruction_create [block] [$tech findLayer $layer] $kx0 $ky0 [$die xMax] [$die yMax]
+  }
+
+  # Rows stop short of the keep-out, so that no tap lands inside it
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $ky0 || [$box xMax] <= $kx0} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    lassign [$row getOrigin] row_x row_y
+    set sites [expr {($kx0 - $row_x) / $site_width}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+      odb::dbRow_create [block] $name $site $row_x $row_y $orient HORIZONTAL $sites $site_width
+    }
+  }
+}
+
+# --------------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------------
+
+# Streams enter on the west edge beside the north strip, results leave on
+# the east edge beside it (below the keep-out), APB on the south edge in the
+# vertical channel, clocks, resets and scan on the north edge west of the
+# keep-out.
+proc place_level_pins {} {
+  global pin_layer_horizontal pin_layer_vertical pin_sides keepout_size
+  set partition_channel [partition_channel]
+  set die [[block] getDieArea]
+  set dx1 [expr {[$die xMax] / 1000.0}]
+  set dy1 [expr {[$die yMax] / 1000.0}]
+  set core [[block] getCoreArea]
+  set strip_bottom 0.0
+  set channel_left 0.0
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] eq "rfe_shard"} {
+      set strip_bottom [expr {max($strip_bottom, [[$inst getBBox] yMax] / 1000.0)}]
+      if {[$inst getOrient] eq "R0"} {
+        set channel_left [expr {[[$inst getBBox] xMax] / 1000.0}]
+      }
+    }
+  }
+  set channel_right [expr {$channel_left + $partition_channel}]
+  set below_keepout [expr {$dy1 - $keepout_size - 1.0}]
+  set west_of_keepout [expr {$dx1 - $keepout_size - 1.0}]
+
+  foreach side {west east south north} {
+    set names($side) {}
+  }
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set name [$bterm getName]
+    foreach {pattern side} $pin_sides {
+      if {[string match $pattern $name]} {
+        lappend names($side) $name
+        break
+      }
+    }
+  }
+  set_io_pin_constraint -pin_names $names(west) -region left:$strip_bottom-$dy1
+  set_io_pin_constraint -pin_names $names(east) -region right:$strip_bottom-$below_keepout
+  set_io_pin_constraint -pin_names $names(south) -region bottom:$channel_left-$channel_right
+  set_io_pin_constraint -pin_names $names(north) -region top:0-$west_of_keepout
+  place_pins -hor_layers "$pin_layer_horizontal M6" -ver_layers $pin_layer_vertical \
+    -corner_avoidance 2 -min_distance 1 -min_distance_in_tracks
+}

@@ -1,0 +1,231 @@
+# ==========================================================================
+# stitch.tcl
+# Scan chains stitched by flop location
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Clock roots
+# --------------------------------------------------------------------------
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Walk up from a clock pin through clock gates and buffers to the net that
+# no such cell drives: the root mux output or a port.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match HB* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [$net getName]
+    }
+  }
+}
+
+# --------------------------------------------------------------------------
+# Chains
+# --------------------------------------------------------------------------
+
+proc flop_order {a b} {
+  lassign $a band_a x_a
+  lassign $b band_b x_b
+  if {$band_a != $band_b} {
+    return [expr {$band_b - $band_a}]
+  }
+  if {$band_a % 2} {
+    return [expr {$x_b - $x_a}]
+  }
+  return [expr {$x_a - $x_b}]
+}
+
+proc port_net {name} {
+  set bterm [[block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "stitch: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# The level's own chains are the scan inputs that drive nothing yet; at the
+# top the others already feed the partitions
+proc own_scan_bits {} {
+  set bits {}
+  foreach bterm [[block] getBTerms] {
+    if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> bit]} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![llength [$net getITerms]]} {
+      lappend bits $bit
+    }
+  }
+  return [lsort -integer $bits]
+}
+
+proc stitch_scan_chains {} {
+  global scan_chain_max sync_first_stage build_dir
+  set bits [own_scan_bits]
+  set scan_chains [llength $bits]
+  if {!$scan_chains} {
+    error "stitch: no free scan input"
+  }
+
+  # Flops by clock root
+  set roots {}
+  set total 0
+  foreach inst [[block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    dict lappend roots [clock_root [$inst findITerm CLK]] $inst
+    incr total
+  }
+
+  # Chains per root in proportion to its flops, one at least
+  set shares {}
+  set given 0
+  dict for {root flops} $roots {
+    set share [expr {max(1, int(floor(double($scan_chains) * [llength $flops] / $total)))}]
+    dict set shares $root $share
+    incr given $share
+  }
+  while {$given < $scan_chains} {
+    set worst ""
+    set worst_load 0
+    dict for {root flops} $roots {
+      set load [expr {double([llength $flops]) / [dict get $shares $root]}]
+      if {$load > $worst_load} {
+        set worst $root
+        set worst_load $load
+      }
+    }
+    dict incr shares $worst
+    incr given
+  }
+  if {$given > $scan_chains} {
+    error "stitch: [dict size $roots] clock roots need more than $scan_chains chains"
+  }
+
+  # Serpentine through 5 um bands from the north edge, cut into equal chains
+  set band_height 5000
+  set report [open $build_dir/5_place.scan.txt w]
+  puts $report [format "%-6s %-8s %-32s %s" chain flops root ends]
+  set index 0
+  dict for {root flops} $roots {
+    set keyed {}
+    foreach inst $flops {
+      lassign [$inst getLocation] x y
+      lappend keyed [list [expr {$y / $band_height}] $x $inst]
+    }
+    set ordered {}
+    foreach item [lsort -command flop_order $keyed] {
+      lappend ordered [lindex $item 2]
+    }
+
+    set parts [dict get $shares $root]
+    set length [expr {int(ceil(double([llength $ordered]) / $parts))}]
+    # Chains stay stitched when too long, so that the check reports it
+    if {$length > $scan_chain_max} {
+      puts "flow: stitch: WARNING $root needs chains of $length flops, over $scan_chain_max"
+    }
+    for {set part 0} {$part < $parts} {incr part} {
+      set members [lrange $ordered [expr {$part * $length}] [expr {($part + 1) * $length - 1}]]
+
+      # A synchronizer's first stage must not drive the scan output
+      set last [expr {[llength $members] - 1}]
+      for {set k $last} {$k >= 0} {incr k -1} {
+        if {![string match $sync_first_stage [[lindex $members $k] getName]]} {
+          break
+        }
+      }
+      if {$k < 0} {
+        error "stitch: a chain of $root holds synchronizer first stages only"
+      }
+      if {$k != $last} {
+        set keep [lindex $members $k]
+        set members [lreplace $members $k $k]
+        lappend members $keep
+      }
+
+      set chain [lindex $bits $index]
+      stitch_chain $chain $members
+      puts $report [format "%-6d %-8d %-32s %s .. %s" $chain [llength $members] $root \
+        [[lindex $members 0] getName] [[lindex $members end] getName]]
+      incr index
+    }
+  }
+  close $report
+  puts "flow: stitch: $total flops in $index chains on scan_in\[[lindex $bits 0]:[lindex $bits end]\] over [dict size $roots] clock roots"
+}
+
+proc stitch_chain {chain members} {
+  set previous [port_net "scan_in\[$chain\]"]
+  foreach inst $members {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create [block] "[$inst getName]_scan"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  # The RTL ties the scan output low: drop that tie, drive it from the chain
+  set bterm [[block] findBTerm "scan_out\[$chain\]"]
+  set old_net [$bterm getNet]
+  $bterm disconnect
+  if {$old_net ne "NULL"} {
+    drop_dangling_tie $old_net
+  }
+  set out_net [odb::dbNet_create [block] "scan_chain${chain}_out"]
+  $bterm connect $out_net
+
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)] \
+    "scan_chain${chain}_out_buffer"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  lassign [[lindex $members end] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+proc drop_dangling_tie {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set loads 0
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend ties [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads} {
+    return
+  }
+  foreach inst $ties {
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+}

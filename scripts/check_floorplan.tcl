@@ -1,0 +1,394 @@
+# ==========================================================================
+# check_floorplan.tcl
+# Floorplan, pin, macro, layer and scan rules on a placed level
+# ==========================================================================
+
+# Run by OpenROAD from the repository root with LEVEL and BUILD_DIR set.
+# CHECK_MUTATION names a script that damages the placed database first, so
+# that a test can show that the rule it breaks is caught.
+
+set level     $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+source flow/$level.cfg.tcl
+source flow/stitch.tcl
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+set failures 0
+proc verdict {rule ok detail} {
+  global failures
+  if {$ok} {
+    puts [format "PASS %-20s %s" $rule $detail]
+  } else {
+    puts [format "FAIL %-20s %s" $rule $detail]
+    incr failures
+  }
+}
+
+proc um {value} {
+  return [format %.2f [expr {$value / 1000.0}]]
+}
+
+# --------------------------------------------------------------------------
+# Utilization at the floorplan
+# --------------------------------------------------------------------------
+
+# Taps come after sizing, so cells and macros count without them. A
+# hardened partition takes its area out of the core instead.
+set floorplan [odb::dbDatabase_create]
+odb::read_db $floorplan $build_dir/2_floorplan.odb
+set floorplan_block [[$floorplan getChip] getBlock]
+set core [$floorplan_block getCoreArea]
+set area 0.0
+set free [expr {double([$core dx]) * [$core dy]}]
+foreach inst [$floorplan_block getInsts] {
+  set master [$inst getMaster]
+  set size [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock] && ![string match fake* [$master getName]]} {
+    set free [expr {$free - $size}]
+  } elseif {[$master getType] ne "CORE_WELLTAP"} {
+    set area [expr {$area + $size}]
+  }
+}
+set measured [expr {$area / $free}]
+set detail [format "%.1f%% at the floorplan, target %.1f%%" [expr {100 * $measured}] [expr {100 * $utilization}]]
+set ok [expr {abs($measured - $utilization) <= 0.02}]
+
+# At the top the north strip has a least height (query buffers and their
+# routing band): below target is right when the strip is at that height
+if {!$ok && [info exists strip_min_height] && $measured < $utilization} {
+  set partitions_top 0
+  foreach inst [$floorplan_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match fake* [$master getName]]} {
+      set partitions_top [expr {max($partitions_top, [[$inst getBBox] yMax])}]
+    }
+  }
+  set strip [expr {([$core yMax] - $partitions_top) / 1000.0}]
+  set ok [expr {$strip <= $strip_min_height + 0.27}]
+  append detail [format ", north strip %.2f um at its least height of %.2f um" $strip $strip_min_height]
+}
+verdict utilization $ok $detail
+
+# --------------------------------------------------------------------------
+# Placed design
+# --------------------------------------------------------------------------
+
+read_db $build_dir/5_place.odb
+if {[info exists ::env(CHECK_MUTATION)] && $::env(CHECK_MUTATION) ne ""} {
+  puts "note: damaged by $::env(CHECK_MUTATION)"
+  source $::env(CHECK_MUTATION)
+}
+set tech [[ord::get_db] getTech]
+set die [[block] getDieArea]
+set core [[block] getCoreArea]
+
+# --------------------------------------------------------------------------
+# Pin sides
+# --------------------------------------------------------------------------
+
+proc pin_side {bterm} {
+  set die [[block] getDieArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances [list \
+    north [expr {[$die yMax] - $y}] south [expr {$y - [$die yMin]}] \
+    east [expr {[$die xMax] - $x}] west [expr {$x - [$die xMin]}]]
+  set side ""
+  set best ""
+  foreach {name distance} $distances {
+    if {$best eq "" || $distance < $best} {
+      set side $name
+      set best $distance
+    }
+  }
+  return $side
+}
+
+set misplaced {}
+set checked 0
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set name [$bterm getName]
+  set wanted ""
+  foreach {pattern side} $pin_sides {
+    if {[string match $pattern $name]} {
+      set wanted $side
+      break
+    }
+  }
+  incr checked
+  if {![llength [$bterm getBPins]]} {
+    lappend misplaced "$name unplaced"
+  } elseif {[pin_side $bterm] ne $wanted} {
+    lappend misplaced "$name on [pin_side $bterm], wants $wanted"
+  }
+}
+verdict pin_sides [expr {![llength $misplaced]}] \
+  "[llength $misplaced] of $checked signal pins off their side [lrange $misplaced 0 4]"
+
+# --------------------------------------------------------------------------
+# Macro orientation
+# --------------------------------------------------------------------------
+
+# Kit SRAM pins lie on the west edge in R0: the side they face once placed
+proc sram_pin_side {inst} {
+  return [dict get {R0 west MY east R90 south R270 north MX west R180 east MXR90 north MYR90 south} \
+    [$inst getOrient]]
+}
+
+set wrong {}
+set srams 0
+foreach inst [[block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match fake* $master]} {
+    continue
+  }
+  incr srams
+  set box [$inst getBBox]
+  set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+  set facing [sram_pin_side $inst]
+
+  # The pin edge must look towards the core centre, not at a die edge
+  switch $facing {
+    west  { set ok [expr {[$box xMin] > $centre_x}] }
+    east  { set ok [expr {[$box xMax] < $centre_x}] }
+    south { set ok [expr {[$box yMin] > $centre_y}] }
+    north { set ok [expr {[$box yMax] < $centre_y}] }
+  }
+  if {!$ok} {
+    lappend wrong "[$inst getName] [$inst getOrient] faces $facing"
+  }
+}
+verdict macro_orientation [expr {$srams > 0 && ![llength $wrong]}] \
+  "$srams SRAMs, [llength $wrong] facing away from the core $wrong"
+
+# --------------------------------------------------------------------------
+# Routing layers
+# --------------------------------------------------------------------------
+
+set top_layer [[$tech findLayer $max_signal_layer] getRoutingLevel]
+set top_supply_level [[$tech findLayer $max_supply_layer] getRoutingLevel]
+set high {}
+foreach bterm [[block] getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getRoutingLevel] > $top_layer} {
+        lappend high "[$bterm getName] on [$layer getName]"
+      }
+    }
+  }
+}
+foreach net [[block] getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      if {[[$box getTechLayer] getRoutingLevel] > $top_supply_level} {
+        lappend high "[$net getName] strap on [[$box getTechLayer] getName]"
+        break
+      }
+    }
+  }
+}
+verdict routing_layers [expr {![llength $high]}] \
+  "pins up to $max_signal_layer, straps up to $max_supply_layer [lrange $high 0 4]"
+
+# A partition offers its supply on patches of one layer
+if {[info exists supply_pin_layer]} {
+  set supply_pins {}
+  foreach name {VDD VSS} {
+    set bterm [[block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+      lappend supply_pins "$name missing"
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $supply_pin_layer} {
+          lappend supply_pins "$name on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+  verdict supply_pins [expr {![llength $supply_pins]}] "on $supply_pin_layer only [lrange $supply_pins 0 4]"
+}
+
+# --------------------------------------------------------------------------
+# Keep-out
+# --------------------------------------------------------------------------
+
+if {[info exists keepout_size]} {
+  set size [expr {round($keepout_size * 1000)}]
+  set kx0 [expr {[$die xMax] - $size}]
+  set ky0 [expr {[$die yMax] - $size}]
+  set kx1 [$die xMax]
+  set ky1 [$die yMax]
+  set inside 0
+  foreach inst [[block] getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] > $kx0 && [$box xMin] < $kx1 && [$box yMax] > $ky0 && [$box yMin] < $ky1} {
+      incr inside
+    }
+  }
+  verdict keepout_cells [expr {$inside == 0}] "$inside instances inside the keep-out"
+
+  set blocked {}
+  foreach obstruction [[block] getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] <= $kx0 && [$box yMin] <= $ky0 && [$box xMax] >= $kx1 && [$box yMax] >= $ky1} {
+      lappend blocked [[$box getTechLayer] getName]
+    }
+  }
+  set missing {}
+  foreach layer $keepout_layers {
+    if {$layer ni $blocked} {
+      lappend missing $layer
+    }
+  }
+  verdict keepout_routing [expr {![llength $missing]}] "blockage wanted on {$keepout_layers}, missing on {$missing}"
+
+  # Bumps feed the grid from M9, none of them over the keep-out
+  set bumps 0
+  set inside {}
+  set handle [open $build_dir/3_pdn.bumps.toml]
+  foreach {all x y} [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} [read $handle]] {
+    incr bumps
+    if {$x * 1000 >= $kx0 && $y * 1000 >= $ky0} {
+      lappend inside "$x,$y"
+    }
+  }
+  close $handle
+  verdict bumps [expr {$bumps > 0 && ![llength $inside]}] "$bumps bumps, [llength $inside] over the keep-out $inside"
+}
+
+# --------------------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------------------
+
+set unscanned 0
+set scan_flops 0
+foreach inst [[block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match DFF* $master]} {
+    incr unscanned
+  } elseif {[string match SDFH* $master]} {
+    incr scan_flops
+  }
+}
+verdict scan_flops [expr {$unscanned == 0 && $scan_flops > 0}] "$scan_flops scan flops, $unscanned plain flops"
+
+# What a scan path reaches from a net through the buffers that repair put on
+# it: the next flop's SI, or else a scan output port
+proc scan_successor {net} {
+  set pending [list $net]
+  set port ""
+  for {set hops 0} {$hops < 64 && [llength $pending]} {incr hops} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [list flop $inst]
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        set port [$bterm getName]
+      }
+    }
+  }
+  return [list port $port]
+}
+
+# Scan inputs that reach a partition through buffers carry its chains
+proc feeds_partition {net} {
+  set pending [list $net]
+  for {set hops 0} {$hops < 64 && [llength $pending]} {incr hops} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] && ![string match fake* [$master getName]]} {
+        return 1
+      }
+      if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+        lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
+}
+
+set own_bits {}
+foreach bterm [[block] getBTerms] {
+  if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> bit]} {
+    if {[$bterm getNet] eq "NULL" || ![feeds_partition [$bterm getNet]]} {
+      lappend own_bits $bit
+    }
+  }
+}
+
+# Follow each chain from its scan input through SI and QN to its scan output
+set problems {}
+set lengths {}
+set covered 0
+foreach chain [lsort -integer $own_bits] {
+  set bterm [[block] findBTerm "scan_in\[$chain\]"]
+  if {[$bterm getNet] eq "NULL"} {
+    lappend problems "scan_in\[$chain\] unconnected"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set roots {}
+  set last ""
+  set end ""
+  while {$length <= 2 * $scan_chain_max} {
+    lassign [scan_successor $net] kind found
+    if {$kind eq "port"} {
+      set end $found
+      break
+    }
+    incr length
+    set last $found
+    dict set roots [clock_root [$found findITerm CLK]] 1
+    set net [[$found findITerm QN] getNet]
+  }
+  incr covered $length
+  lappend lengths $length
+  if {$end ne "scan_out\[$chain\]"} {
+    lappend problems "chain $chain ends at '$end'"
+  }
+  if {$length > $scan_chain_max} {
+    lappend problems "chain $chain holds $length flops"
+  }
+  if {[dict size $roots] != 1} {
+    lappend problems "chain $chain spans [dict size $roots] clock roots"
+  }
+  if {$last ne "" && [string match $sync_first_stage [$last getName]]} {
+    lappend problems "chain $chain ends on synchronizer stage [$last getName]"
+  }
+}
+if {$covered != $scan_flops} {
+  lappend problems "$covered of $scan_flops flops on chains"
+}
+verdict scan_chains [expr {![llength $problems]}] \
+  "[llength $own_bits] chains, lengths {$lengths}, limit $scan_chain_max [lrange $problems 0 4]"
+
+puts "check_floorplan: $level [expr {$failures ? "FAILED, $failures rules" : "passed"}]"
+exit [expr {$failures ? 1 : 0}]
