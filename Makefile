@@ -185,3 +185,51 @@ check: check_floorplan check_floorplan_test
 # Any OpenROAD script in the level's environment, for inspection
 run_script:
 	$(OPENROAD) $(SCRIPT)
+
+# --------------------------------------------------------------------------
+# Gate on the placed level
+# --------------------------------------------------------------------------
+
+# Each mode's SDC, and the flow's, on the placed database: a constraint that
+# matches nothing, an unconstrained endpoint, an illegal macro or an open
+# supply pin stops the flow
+GATE_MODES = func shift flow
+
+gate: $(BUILD)/5_place.odb
+	@for mode in $(GATE_MODES); do \
+	  GATE_SDC=constraints/$(LEVEL).$$mode.sdc $(OPENROAD) flow/gate.tcl > $(BUILD)/gate_$$mode.log 2>&1; \
+	  status=$$?; \
+	  echo "gate $(LEVEL) $$mode:"; grep -E '^(PASS|FAIL|GATE|  )' $(BUILD)/gate_$$mode.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# The gate must reject a damaged database and an unmatched constraint
+gate_test: $(BUILD)/5_place.odb
+	@if GATE_SDC=constraints/$(LEVEL).func.sdc GATE_EXTRA_SDC=tests/cases/gate_unmatched.sdc \
+	    GATE_MUTATION=tests/cases/gate_damage.tcl $(OPENROAD) flow/gate.tcl \
+	    > $(BUILD)/gate_test.log 2>&1; then \
+	  echo "gate_test: the damaged database passed"; exit 1; \
+	fi
+	@for rule in sdc_objects macros supply_pins; do \
+	  grep -q "^FAIL $$rule" $(BUILD)/gate_test.log || \
+	    { echo "gate_test: $$rule not caught"; tail -20 $(BUILD)/gate_test.log; exit 1; }; \
+	done
+	@echo "gate_test: damaged database rejected on sdc_objects, macros and supply_pins"
+
+# --------------------------------------------------------------------------
+# Tests and continuous integration
+# --------------------------------------------------------------------------
+
+.PHONY: gate gate_test test ci
+
+test:
+	python3 model/rfe_model.py --selftest
+	python3 model/rfe_model.py check
+	bash tests/unit/shard_tb.sh
+	bash tests/unit/top_run.sh
+	scripts/tb_bench.sh
+	scripts/tb_test.sh latency sweep_loss
+	tests/xprop/run.sh
+
+ci:
+	scripts/ci.sh $(THREADS)

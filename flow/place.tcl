@@ -55,6 +55,9 @@ repair_timing -setup -repair_tns 100
 repair_design
 detailed_placement
 check_placement
+
+# buffers and resized cells from repair join the supplies
+global_connect
 estimate_parasitics -placement
 
 report_stage_timing 5_place

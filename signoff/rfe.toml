@@ -20,6 +20,20 @@ sdc  = ["constraints/rfe.func.sdc"]
 name = "shift"
 sdc  = ["constraints/rfe.shift.sdc"]
 
+# ports beyond the specification's budgets
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.235]
+output_ns = [0.0, 0.235]
+
+# shift: the tester spends 30% of the scan period outside the die
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 # hardened partition
 [[macro]]
 name = "rfe_shard"

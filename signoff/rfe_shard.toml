@@ -27,10 +27,17 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10.0
 
 [[timing.port]]
-name      = ["pl_*", "eb_*", "rs_*"]
+name      = ["pl_*", "eb_*", "rs_*", "rst_n", "scan_in*", "scan_out*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.5647]
 output_ns = [0.0, 0.5647]
+
+# shift: the top's scan wiring and the tester share 60% of the scan period
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
 
 # memories
 [[macro]]
