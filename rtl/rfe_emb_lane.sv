@@ -93,7 +93,15 @@ module rfe_emb_lane
 
   assign head_data = head[127:0];
   assign head_last = head[128];
-  assign frame_start = push & (port_beat == 14'd0);
+
+  // first frame beat taken, reported from a register a cycle later
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_start <= 1'b0;
+    end else begin
+      frame_start <= push & (port_beat == 14'd0);
+    end
+  end
 
   // ------------------------------------------------------------------------
   // Framing by count

@@ -192,6 +192,7 @@ module rfe_post_ingress (
   logic             s3_in_valid;
   logic             s3_full;
   logic             weight_pending;
+  logic             weight_granted;
 
   assign s2_enter = s1_advance & (is_eoq | needs_weight | ~is_header);
 
@@ -271,6 +272,9 @@ module rfe_post_ingress (
   // The weight header in stage 2 asks for its read. If the read is not
   // granted at once, the request stays up from a register. The next header
   // can reach stage 2 only after the list's beats, which need the weight.
+  // The weight comes back registered two cycles after the grant, so a beat
+  // that leaves stage 2 in the cycle after the grant takes its weight a
+  // cycle later in stage 3.
   logic [9:0] pending_term;
   logic       header_read;
   logic [7:0] weight;
@@ -284,10 +288,14 @@ module rfe_post_ingress (
   always_ff @(posedge clk) begin
     if (reset) begin
       weight_pending <= 1'b0;
-    end else if (read_grant) begin
-      weight_pending <= 1'b0;
-    end else if (header_read) begin
-      weight_pending <= 1'b1;
+      weight_granted <= 1'b0;
+    end else begin
+      if (read_grant) begin
+        weight_pending <= 1'b0;
+      end else if (header_read) begin
+        weight_pending <= 1'b1;
+      end
+      weight_granted <= read_grant;
     end
   end
 
@@ -306,63 +314,114 @@ module rfe_post_ingress (
   // Stage 3: two beats at the router
   // ------------------------------------------------------------------------
 
-  // The router reads the entry at the head pointer. A beat that routes no
-  // posting still takes one cycle at the head, which costs no throughput.
-  logic [1:0]  occupied;
-  logic        head_pointer;
-  logic        tail_pointer;
-  logic        head_busy;
-  logic        beat_done;
-  logic [3:0]  entry_slots [2];
-  logic        entry_eoq [2];
-  logic [11:0] entry_doc [2][4];
-  logic [7:0]  entry_impact [2][4];
-  logic [7:0]  entry_weight [2];
+  // The front beat's slot flags and lane bits drive the router straight
+  // from registers, and the back beat waits behind it. The rest of both
+  // beats sits in two entries read at the head pointer, off the path of
+  // the router's grant. A beat that routes no posting still takes one
+  // cycle at the front, which costs no throughput.
+  logic        front_valid;
+  logic        front_done;
+  logic        front_load;
+  logic        back_valid;
+  logic [3:0]  in_slots;
+  logic [3:0]  front_slots;
+  logic        front_eoq;
+  logic [3:0]  front_lane [4];
+  logic [3:0]  back_slots;
+  logic        back_eoq;
+  logic [3:0]  back_lane [4];
 
-  assign s3_full      = occupied[0] & occupied[1];
-  assign head_busy    = occupied[head_pointer];
-  assign tail_pointer = head_busy ? ~head_pointer : head_pointer;
-  assign beat_done    = head_busy & (entry_eoq[head_pointer] ? eoq_take
-                                     : ((entry_slots[head_pointer] & ~slot_grant) == 4'd0));
+  // the back holds a beat only behind a front beat
+  assign s3_full    = back_valid;
+  assign front_done = front_valid & (front_eoq ? eoq_take : ((front_slots & ~slot_grant) == 4'd0));
+  assign front_load = ~front_valid | front_done;
+  assign in_slots   = s2_eoq ? 4'd0 : route;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      occupied     <= 2'b00;
-      head_pointer <= 1'b0;
+      front_valid <= 1'b0;
+      front_slots <= 4'd0;
+      front_eoq   <= 1'b0;
+      back_valid  <= 1'b0;
     end else begin
-      if (beat_done) begin
-        occupied[head_pointer] <= 1'b0;
-        head_pointer           <= ~head_pointer;
+      if (front_load) begin
+        front_valid <= back_valid | s3_in_valid;
+        front_slots <= back_valid ? back_slots : (s3_in_valid ? in_slots : 4'd0);
+        front_eoq   <= back_valid ? back_eoq : (s3_in_valid & s2_eoq);
+      end else begin
+        front_slots <= front_slots & ~slot_grant;
       end
-      if (s3_in_valid) begin
-        occupied[tail_pointer] <= 1'b1;
+      back_valid <= ~front_load & (back_valid | s3_in_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (front_load) begin
+      for (int k = 0; k < 4; k++) begin
+        front_lane[k] <= back_valid ? back_lane[k] : doc_sum[k][3:0];
+      end
+    end
+    if (s3_in_valid) begin
+      back_slots <= in_slots;
+      back_eoq   <= s2_eoq;
+      for (int k = 0; k < 4; k++) begin
+        back_lane[k] <= doc_sum[k][3:0];
       end
     end
   end
 
+  // entries at the head pointer
+  logic        head_pointer;
+  logic        tail_pointer;
+  logic [7:0]  entry_upper [2][4];
+  logic [7:0]  entry_impact [2][4];
+  logic [7:0]  entry_weight [2];
+  logic [1:0]  entry_missing;
+
+  assign tail_pointer = front_valid ? ~head_pointer : head_pointer;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_pointer <= 1'b0;
+    end else if (front_done) begin
+      head_pointer <= ~head_pointer;
+    end
+  end
+
+  // A missing weight is always the one returning in this cycle.
   for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic entry_write;
+
+    assign entry_write = s3_in_valid & (tail_pointer == 1'(e));
+
     always_ff @(posedge clk) begin
-      if (s3_in_valid && (tail_pointer == 1'(e))) begin
-        entry_slots[e]  <= s2_eoq ? 4'd0 : route;
-        entry_eoq[e]    <= s2_eoq;
+      if (reset) begin
+        entry_missing[e] <= 1'b0;
+      end else begin
+        entry_missing[e] <= entry_write & weight_granted;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (entry_write) begin
         entry_weight[e] <= current_weight;
         for (int k = 0; k < 4; k++) begin
-          entry_doc[e][k]    <= doc_sum[k][11:0];
+          entry_upper[e][k]  <= doc_sum[k][11:4];
           entry_impact[e][k] <= s2_impact[k];
         end
-      end else if (head_busy && (head_pointer == 1'(e))) begin
-        entry_slots[e] <= entry_slots[e] & ~slot_grant;
+      end else if (entry_missing[e]) begin
+        entry_weight[e] <= read_weight;
       end
     end
   end
 
-  assign slot_valid  = head_busy ? entry_slots[head_pointer] : 4'd0;
-  assign head_eoq    = head_busy & entry_eoq[head_pointer];
-  assign slot_weight = entry_weight[head_pointer];
+  assign slot_valid  = front_slots;
+  assign head_eoq    = front_eoq;
+  assign slot_weight = entry_missing[head_pointer] ? read_weight : entry_weight[head_pointer];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      slot_doc[k]    = entry_doc[head_pointer][k];
+      slot_doc[k]    = {entry_upper[head_pointer][k], front_lane[k]};
       slot_impact[k] = entry_impact[head_pointer][k];
     end
   end

@@ -181,6 +181,7 @@ module rfe_query_load (
 
   logic [1:0]      read_enable;
   logic [1:0][5:0] read_address;
+  logic [3:0]      term_read_return;
   logic            term_return_buffer;
 
   rfe_weight_read u_weight_read (
@@ -190,7 +191,7 @@ module rfe_query_load (
     .term_request       (term_request),
     .term_row           (term_row),
     .term_grant         (term_grant),
-    .term_return        (term_return),
+    .term_return        (term_read_return),
     .term_return_buffer (term_return_buffer),
     .query_buffer       (broadcast_buffer),
     .query_request      (broadcast_request),
@@ -233,8 +234,23 @@ module rfe_query_load (
     end
   end
 
-  assign term_word   = read_data[term_return_buffer];
-  assign term_weight = term_word[8*return_byte +: 8];
+  assign term_word = read_data[term_return_buffer];
+
+  // The weight is registered beside the buffers before it crosses to the
+  // streams, so the read and the wire to the ingress get a cycle each.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      term_return <= 4'd0;
+    end else begin
+      term_return <= term_read_return;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (term_read_return != 4'd0) begin
+      term_weight <= term_word[8*return_byte +: 8];
+    end
+  end
 
   // query beat return
   logic broadcast_half;

@@ -103,12 +103,19 @@ module rfe_result_fifo (
     end
   end
 
-  // beats written by the merge and not yet taken
+  // Beats written by the merge and not yet taken. The take is registered
+  // first, so that res_ready reaches only the output stage in its own
+  // cycle. The level falls one cycle after a take, which errs on the full
+  // side for the merge.
+  logic take_seen;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      level <= 9'd0;
+      take_seen <= 1'b0;
+      level     <= 9'd0;
     end else begin
-      level <= level + {8'd0, write_taken} - {8'd0, take};
+      take_seen <= take;
+      level     <= level + {8'd0, write_taken} - {8'd0, take_seen};
     end
   end
 

@@ -57,22 +57,26 @@ module rfe_router
 
   for (genvar l = 0; l < 16; l++) begin : g_lane
 
-    // credits
+    // Credits. The nonzero flag is a register of its own, which holds
+    // because a take always finds a credit.
     logic       credit_return_q;
     logic [3:0] credit;
+    logic       credit_available;
     logic       take;
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        credit_return_q <= 1'b0;
-        credit          <= 4'(LANE_DEPTH);
+        credit_return_q  <= 1'b0;
+        credit           <= 4'(LANE_DEPTH);
+        credit_available <= 1'b1;
       end else begin
-        credit_return_q <= credit_return[l];
-        credit          <= credit - {3'b000, take} + {3'b000, credit_return_q};
+        credit_return_q  <= credit_return[l];
+        credit           <= credit - {3'b000, take} + {3'b000, credit_return_q};
+        credit_available <= credit_return_q | (credit > 4'd1) | ((credit == 4'd1) & ~take);
       end
     end
 
-    assign credit_ok[l] = (credit != 4'd0);
+    assign credit_ok[l] = credit_available;
 
     // Stage 4: the lowest hit slot of each stream, round robin among streams
     logic [3:0] first_slot [4];
@@ -113,20 +117,37 @@ module rfe_router
     logic [7:0]  select_impact;
     logic [7:0]  select_weight;
 
+    // Each stream's first slot is picked while the arbiter decides, so the
+    // grant only chooses among four streams.
+    logic [5:0] first_word [4];
+    logic [1:0] first_field [4];
+    logic [7:0] first_impact [4];
+
+    always_comb begin
+      for (int s = 0; s < 4; s++) begin
+        first_word[s]   = '0;
+        first_field[s]  = '0;
+        first_impact[s] = '0;
+        for (int k = 0; k < 4; k++) begin
+          if (first_slot[s][k]) begin
+            first_word[s]   = first_word[s] | source_doc[s][k][11:6];
+            first_field[s]  = first_field[s] | source_doc[s][k][5:4];
+            first_impact[s] = first_impact[s] | source_impact[s][k];
+          end
+        end
+      end
+    end
+
     always_comb begin
       select_word   = '0;
       select_field  = '0;
       select_impact = '0;
       select_weight = '0;
       for (int s = 0; s < 4; s++) begin
-        for (int k = 0; k < 4; k++) begin
-          if (lane_grant_slots[l][s][k]) begin
-            select_word   = select_word | source_doc[s][k][11:6];
-            select_field  = select_field | source_doc[s][k][5:4];
-            select_impact = select_impact | source_impact[s][k];
-          end
-        end
         if (grant[s]) begin
+          select_word   = select_word | first_word[s];
+          select_field  = select_field | first_field[s];
+          select_impact = select_impact | first_impact[s];
           select_weight = select_weight | source_weight[s];
         end
       end
