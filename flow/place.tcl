@@ -72,6 +72,16 @@ write_verilog $build_dir/5_place.v
 
 # Global routing only measures overflow here; the database stays as placed
 set_global_routing_layer_adjustment M2-$max_signal_layer 0.25
+
+# The global router also blocks its top layer wherever a macro obstructs the
+# layer just below. A partition obstructed up to M6 thus took all of the
+# top's M7 over it, and wires bound for the south partitions fell onto M3
+# and M5 there at zero capacity. Route to the next layer up, which gets no
+# capacity, so that M7 keeps its tracks and nothing goes above it.
+set tech [[ord::get_db] getTech]
+set probe_layer [[$tech findRoutingLayer [expr {[[$tech findLayer $max_signal_layer] getRoutingLevel] + 1}]] getName]
+set_routing_layers -signal M2-$probe_layer
+set_global_routing_layer_adjustment $probe_layer 1.0
 global_route -allow_congestion -congestion_iterations $route_probe_iterations -verbose \
   -congestion_report_file $build_dir/5_place.congestion.rpt
 report_congestion 5_place
