@@ -47,6 +47,14 @@ model = ["models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeram_256x128"
 
+# the top's memories, for the bench that tests the partition in place
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+
 # scan
 [[inserted]]
 hold   = { scan_en = 0 }
