@@ -11,7 +11,7 @@ Every run that decided something is listed below, failed ones too. Slack
 is at the SS corner with the flow's constraints (derates, uncertainty and
 scan in, ideal clocks, placement parasitics). Hold is not judged before the
 clock tree, and DRC not before detailed routing, so those columns read
-"not run". Overflow is from a global route probe after placement. Area is
+"not run", and n.r. marks a figure not recorded. Overflow is from a global route probe after placement. Area is
 standard cells plus macros, in um2. A record of each run follows the table. A commit marked "<" is the
 first commit after the run, whose flow scripts were not yet committed when it ran.
 
@@ -20,6 +20,7 @@ Run    Commit      Level      Stage       WNS ps   TNS ps    Hold     Overflow  
 =====  ==========  =========  ==========  =======  ========  =======  ========  =======  ========  ========================================
 R01    bd40466     rfe_shard  synthesis   n/a      n/a       n/a      n/a       n/a      6,159     r01_lane_count.rst (8 against 16 lanes)
 R02    2104fc1     rfe_shard  placement   -3.5     -11.4     not run  0         not run  6,863     r02_partition_place.rst
-R03    <583066b    rfe        placement   -39.9    -229.3    not run  12,397    not run  9,699     r03_top_place.rst (first full top)
-R04    <583066b    rfe        placement   -80.2    -679.9    not run  12,094    not run  9,744     r03_top_place.rst (newer top RTL)
+R03    <583066b    rfe        placement   -39.9    -229.3    not run  n.r.      not run  9,699     r03_top_place.rst (first full top)
+R04    <583066b    rfe        placement   -80.2    -679.9    not run  79,393    not run  n.r.      r03_top_place.rst (newer top RTL)
+R05    effae07     rfe        placement   -2.4     -28.3     not run  4,144     not run  9,642     r03_top_place.rst (RTL paths, M7 probe)
 =====  ==========  =========  ==========  =======  ========  =======  ========  =======  ========  ========================================

@@ -29,7 +29,7 @@ and no SIGNOFF PASS exists at either level. `signoff run --only
 lock,design,bench,mutants` passes (SIGNOFF PARTIAL) at both levels, and
 `signoff run --early` passes (PARTIAL) on both placed databases.
 
-Figures below come from commit f208bbf and the runs in `runs/index.rst`
+Figures below come from commit effae07 and the runs in `runs/index.rst`
 unless a row says otherwise. Placement figures use ideal clocks and
 placement parasitics; SRAM timing rests on typical-only views with a 10%
 derate, so every timing figure here is an estimate.
@@ -38,10 +38,10 @@ What is open:
 
 - Clock tree, hold repair, routing, GDS and every layout check of the
   sign-off (power, IR, DRC, LVS, extracted timing at both corners).
-- Global-route overflow at the top: 6,921 (none at the strip's west end,
+- Global-route overflow at the top: 4,144 (none at the strip's west end,
   which is the plan's requirement), mostly beside the north half of the
   vertical channel, where about 5,700 top cells are packed.
-- Top-level size: 36,900 instances at synthesis against a plan estimate of
+- Top-level size: 36,971 instances at synthesis against a plan estimate of
   15,000 (within the size bar of 45,000).
 - Mutants: two survivors. One moves a forced sweep read one cycle earlier
   with no effect seen at any port; the other is the upper byte of
@@ -58,15 +58,15 @@ The table compares the requirements' targets with what has been measured.
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Core clock at SS, placed, partition | 941.17 ps, WNS no worse than -47 ps at placement | -3.5 ps (TNS -11.4 ps) | R02, `make LEVEL=rfe_shard place` |
-| Core clock at SS, placed, top | same | __TOPWNS__ | __TOPRUN__ |
+| Core clock at SS, placed, top | same | -2.4 ps (TNS -28.3 ps) | R05, `make rfe` |
 | Clock tree, hold, routed timing | met in func and shift, SS and FF | not run | |
 | APB and scan clocks | 100 MHz each, asynchronous | in the SDC; not timed after layout | `constraints/` |
 | Port budgets | posting 470 ps, embedding 425 ps, results 375 ps, APB 5 ns | in the SDC through at_mean_arrival; early sign-off passes | `signoff run --early` |
-| SLVT share | at most 32% of instances | 3.9% partition, 10.8% top (placement) | flow reports |
-| Utilization at the start | 53% | 52.9% partition, 46.9% top (strip at its least height) | `make check` |
+| SLVT share | at most 32% of instances | 3.9% partition, 5.3% top (placed netlists of R02 and R05) | counted from `5_place.v` |
+| Utilization at the start | 53% | 52.9% partition, 46.4% top at the floorplan (the strip is at its least height), 52.5% placed | `make check` |
 | Channels | at most 12 um | 12.024 um (whole M7 pitches) | floorplan check |
 | Layers | partition M1-M6, top M1-M7, M8/M9 power | held by the floorplan check | `make check` |
-| Scan chains | at most 800 flops | 646 partition, 617 top | `make check` |
+| Scan chains | at most 800 flops | 646 partition, 621 top | `make check` |
 | Keep-out | 30 x 30 um NE, no cells, no M1-M7 routing, no bump | held by the floorplan check | `make check` |
 | Dense phase | 131,072 cycles x lanes (16,384 at 8) | 16,371 cycles | bench test=workload |
 | Query interval | within 2% of the dense phase | 16,453 cycles (1.0042) | bench test=workload |
