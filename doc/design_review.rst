@@ -124,8 +124,9 @@ been run yet.
        with a band of at least 16 um below, and the strip is about 63 um
        tall. The partitions are made taller than wide (about 95 x 120 um)
        to keep the top at 53%.
-     - * global route of the top with no overflow (open)
-       * floorplan check in CI (open)
+     - * global route probe of the placed top: no overflow at the strip's
+         west end (run R05; 4,144 elsewhere, open)
+       * floorplan check in CI (``make check``)
    * - 9
      - A frame of 2 KB on one embedding stream is 128 beats, so a query
        takes about 8,320 cycles at 16 lanes against a dense phase of 8,192.

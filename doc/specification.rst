@@ -70,8 +70,9 @@ cycles, and 10,240 x 13 = 133,120 exceeds 131,072. ``MAC_LANES`` is
 therefore 8 or 16.
 
 The value is chosen after the first synthesis as the one whose partition
-instance count comes nearest 26,000. The choice and the counts behind it are
-recorded in runs/.
+instance count comes nearest 26,000. The first synthesis gave 25,041
+instances at 8 lanes and 28,228 at 16, so ``MAC_LANES`` is 8 (run record
+R01 in runs/).
 
 Operation
 =========
@@ -535,6 +536,10 @@ Query interval                         about 8,280   about 8,472
 Excess over the dense phase            about 1.1%    about 0.5%
 Limit of 2%                            8,355         16,711
 =====================================  ============  ===========
+
+At 8 lanes the bench's sustained workload measures a query interval of
+16,453 cycles (0.42% over the dense phase) and a dense phase of 16,371
+cycles from the first to the last candidate beat taken (run test=workload).
 
 The frame takes 64 cycles because the query buffer takes one 256-bit word
 a cycle, although the four streams deliver the 64 words in 32 beats each.

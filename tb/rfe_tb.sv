@@ -1078,7 +1078,7 @@ module rfe_tb;
   endtask
 
   // ------------------------------------------------------------------------
-  // saturation and ties
+  // saturation, ties, high local indices and stale sums
   // ------------------------------------------------------------------------
 
   task automatic run_saturation();
@@ -1087,7 +1087,7 @@ module rfe_tb;
     int tied [$];
     start_normal();
     read_id();
-    set_limit(2);
+    set_limit(7);
     res_ready_mode = READY_RANDOM;
 
     // query 0: sums at, just below and past 65,535 on the largest dense score
@@ -1167,6 +1167,61 @@ module rfe_tb;
       sb.add_end(s);
     end
     sb.finish_query();
+
+    // queries 2 and 3: one shard holds the top 16 at high local indices
+    sb.spread_query(1, 1'b1);
+    sb.spread_query(2, 1'b0);
+
+    // query 4 sums into every doc ID, so that every bank word of every
+    // partition holds a large value in its SRAM
+    wait_queue_below(4000);
+    uneven_streams();
+    sb.sparse_weight_set = 255;
+    sb.term_weight_fixed[50] = 255;
+    sb.make_query();
+    for (int s = 0; s < STREAMS; s++) begin
+      docs.delete();
+      impacts.delete();
+      for (int d = 1024 * s; d < 1024 * (s + 1); d++) begin
+        docs.push_back(d);
+        impacts.push_back(sb.random_range(128, 255));
+      end
+      sb.add_docs(s, 50, docs, impacts);
+      sb.add_end(s);
+    end
+    sb.finish_query();
+
+    // Query 5 carries no posting and query 6 one posting of impact 1 to
+    // every doc ID, so every candidate scores the same and the results are
+    // doc IDs 0 to 15. A sum left from query 4 in any bank word, read by the
+    // sweep or by the first posting of query 6, puts another doc ahead.
+    for (int q = 0; q < 2; q++) begin
+      wait_queue_below(4000);
+      uneven_streams();
+      sb.vector_mode = VECTOR_CONSTANT;
+      sb.vector_value = 8'h00;
+      sb.sparse_weight_set = 255;
+      sb.term_weight_fixed[51] = 1;
+      sb.make_query();
+      for (int s = 0; s < STREAMS; s++) begin
+        if (q == 1) begin
+          docs.delete();
+          impacts.delete();
+          for (int d = 1024 * s; d < 1024 * (s + 1); d++) begin
+            docs.push_back(d);
+            impacts.push_back(1);
+          end
+          sb.add_docs(s, 51, docs, impacts);
+        end
+        sb.add_end(s);
+      end
+      sb.finish_query();
+      for (int r = 0; r < TOPK; r++) begin
+        if (sb.expected_results[sb.expected_results.size() - TOPK + r][43:0] != {12'(r), 32'(255 * q)}) begin
+          bench_bug($sformatf("empty query gives rank %0d as %h", r, sb.expected_results[sb.expected_results.size() - TOPK + r]));
+        end
+      end
+    end
 
     wait_results();
     check_idle_registers();
@@ -1250,15 +1305,16 @@ module rfe_tb;
   endtask
 
   // ------------------------------------------------------------------------
-  // boundary: next-query postings on stream 0, stream 3 empty
+  // boundary: next-query postings, an empty stream, late last postings
   // ------------------------------------------------------------------------
 
   task automatic run_boundary();
     int docs [$];
     int impacts [$];
+    int hold_start;
     start_normal();
     read_id();
-    set_limit(2);
+    set_limit(4);
     res_ready_mode = READY_RANDOM;
     for (int q = 0; q < 2; q++) begin
       uneven_streams();
@@ -1297,6 +1353,37 @@ module rfe_tb;
       sb.add_end(3);
       sb.finish_query();
     end
+
+    // A posting of query 3 must not overtake the last postings of query 2
+    // at the router. Streams 0 to 2 end query 2 at once; stream 3 sends its
+    // eight postings to partition 0 bank 0 in two beats only after frame 3
+    // is in, and stream 0 opens query 3 with doc 0 in that bank.
+    hold_start = int'(cycle + 3 * query_cycles + 1000);
+    for (int q = 2; q < 4; q++) begin
+      sb.sparse_weight_set = 220;
+      sb.dense_weight_set = 1;
+      sb.term_weight_fixed[40 + q] = 255;
+      sb.make_query();
+      if (q == 2) begin
+        for (int s = 0; s < 3; s++) begin
+          sb.add_end(s);
+        end
+        docs = '{0, 16, 32, 48, 64, 80, 96, 112};
+        impacts = '{200, 201, 202, 203, 204, 205, 206, 207};
+        sb.add_docs(3, 42, docs, impacts, hold_start);
+        sb.add_end(3, hold_start);
+      end else begin
+        docs = '{0, 16, 4000};
+        impacts = '{250, 251, 252};
+        sb.add_docs(0, 43, docs, impacts);
+        sb.add_end(0);
+        for (int s = 1; s < 4; s++) begin
+          sb.add_end(s);
+        end
+      end
+      sb.finish_query();
+    end
+
     wait_results();
     check_idle_registers();
   endtask

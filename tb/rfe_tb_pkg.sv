@@ -635,6 +635,40 @@ package rfe_tb_pkg;
       finish_query();
     endfunction
 
+    // Every result comes from one shard at local indices with bit 8 set,
+    // half of them with bit 9 too, so that each top-16 entry holds high
+    // index bits. Rising levels insert every candidate at the top. Otherwise
+    // 24 candidates share six levels, so that ties decide the order, and
+    // the last one sits at local index 1,023.
+    function void spread_query(int shard, bit rising);
+      int count;
+      int index;
+      reset_knobs();
+      vector_mode = VECTOR_CONSTANT;
+      vector_value = 8'h01;
+      dense_weight_set = 1;
+      sparse_weight_set = 0;
+      emb_pattern = PATTERN_LEVEL;
+      for (int d = 0; d < DOCS; d++) begin
+        doc_level_random[d] = 1'b0;
+        doc_level[d] = 8'h9C;
+      end
+      count = rising ? 16 : 24;
+      for (int i = 0; i < count; i++) begin
+        index = i < count / 2 ? 256 + 20 * i : 768 + 21 * (i - count / 2);
+        if (i == count - 1) begin
+          index = 1023;
+        end
+        doc_level[4 * index + shard] = rising ? 8'(i + 1) : 8'(random_range(1, 6));
+      end
+      make_query();
+      for (int s = 0; s < STREAMS; s++) begin
+        add_random_lists(s, 3, 12);
+        add_end(s);
+      end
+      finish_query();
+    endfunction
+
     // lists that reach across all doc IDs and every bank
     function void add_full_range_lists(int s, int lists);
       int deltas [$];
