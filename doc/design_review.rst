@@ -145,7 +145,10 @@ been run yet.
      - A stream counts as ended only when its end-of-query header has left
        the router. The mark goes to each partition in order behind the
        postings on each of its bank lanes.
-     - test=boundary
+     - * test=boundary (stream 3 sends its last eight postings to one bank
+         after the next frame is in, while stream 0 opens the next query in
+         that bank)
+       * tests/unit/top_router_tb.sv (order of the marks on the lanes)
    * - 11
      - When the first lists of a query reach across all doc IDs, their
        postings wait at the banks until the sweep of the previous query has
@@ -165,7 +168,9 @@ been run yet.
      - serious
      - The partition's supply pins are only M6 patches under the top's M7
        straps, at positions that match in all four placements.
-     - IR analysis at both levels (open)
+     - * floorplan check (supply pins on M6 only, placed symmetric about
+         the partition's centre line by flow/rfe_shard.pdn.tcl)
+       * IR analysis at both levels (open)
    * - 13
      - At 13 lanes a candidate takes 10 cycles and the dense phase 10,240
        cycles, and 10,240 x 13 = 133,120 exceeds the 131,072 that the goal
