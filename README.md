@@ -41,6 +41,11 @@ What is open:
 - Global-route overflow at the top: 4,144 (none at the strip's west end,
   which is the plan's requirement), mostly beside the north half of the
   vertical channel, where about 5,700 top cells are packed.
+- Top utilization at the floorplan: 46.4% against the 53% target. The die
+  is set by the four partitions and the north strip, which is already at
+  its least height of 63 um (query buffers and their 16 um routing band),
+  so the top's own cells cannot fill it to 53%. After placement it is
+  52.5%.
 - Top-level size: 36,971 instances at synthesis against a plan estimate of
   15,000 (within the size bar of 45,000).
 - Mutants: two survivors. One moves a forced sweep read one cycle earlier
