@@ -24,3 +24,6 @@ R03    <583066b    rfe        placement   -39.9    -229.3    not run  n.r.      
 R04    <583066b    rfe        placement   -80.2    -679.9    not run  79,393    not run  n.r.      r03_top_place.rst (newer top RTL)
 R05    effae07     rfe        placement   -2.4     -28.3     not run  4,144     not run  9,642     r03_top_place.rst (RTL paths, M7 probe)
 =====  ==========  =========  ==========  =======  ========  =======  ========  =======  ========  ========================================
+
+Verification runs that decided something are recorded beside these:
+r06_mutants.rst lists the mutant survivors at both levels.

@@ -48,9 +48,9 @@ What is open:
   52.5%.
 - Top-level size: 36,971 instances at synthesis against a plan estimate of
   15,000 (within the size bar of 45,000).
-- Mutants: two survivors. One moves a forced sweep read one cycle earlier
-  with no effect seen at any port; the other is the upper byte of
-  QUERY_COUNT, which needs 256 queries (over a minute of simulation).
+- Mutants: the bars pass at both levels, with 2 survivors at the top and 6
+  at the partition, listed with their reasons in `runs/r06_mutants.rst`.
+  One of them (a valid-flag bit of one bank word) is not explained.
 - The flow gate's test shows three of its four rules failing on a damaged
   database; the unconstrained-endpoint rule has no damaged case yet.
 - Crossing, scan shift simulation, flat timing, SLVT share, clock slew and
@@ -79,7 +79,7 @@ The table compares the requirements' targets with what has been measured.
 | MAC lanes | 8 to 16 (8 or 16 divide 128) | 8, nearest to 26,000 instances | R01 |
 | Static IR at 1.25 x virus power | 3% per rail | not run | |
 | Hot spots at virus power | 2.4% per 10 x 10 um window | not run | |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `signoff run --only mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20, partition 26 of 30 and 18 of 20 | CI, R06 |
 
 ## Building
 
@@ -94,7 +94,9 @@ with a database after each, driven by make.
 | `make LEVEL=rfe_shard abstract` | partition abstract (LEF, Liberty per corner) for the top |
 | `make LEVEL=rfe place` | top level through placement in `build/rfe/` |
 
-A stage is redone when the content of its inputs changes, not their dates.
+`make ci` took about 14 minutes on a clean checkout of commit c65a796 at
+`THREADS=8`. A stage is redone when the content of its inputs changes, not
+their dates.
 `THREADS` (default 4) pins the thread count, since runs repeat exactly only
 at a fixed count. `build/` may be a link to a cache folder.
 
