@@ -27,7 +27,8 @@ flow through placement at both levels. Clock tree, routing, GDS and the
 full sign-off run have not been run yet, so the block is **not signed off**,
 and no SIGNOFF PASS exists at either level. `signoff run --only
 lock,design,bench,mutants` passes (SIGNOFF PARTIAL) at both levels, and
-`signoff run --early` passes (PARTIAL) on both placed databases.
+`signoff run --early` passes (PARTIAL) on the placed partition and on the
+top's synthesized netlist in CI (and on the placed top of run R04 by hand).
 
 Figures below come from commit effae07 and the runs in `runs/index.rst`
 unless a row says otherwise. Placement figures use ideal clocks and
