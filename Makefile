@@ -210,11 +210,11 @@ gate_test: $(BUILD)/5_place.odb
 	    > $(BUILD)/gate_test.log 2>&1; then \
 	  echo "gate_test: the damaged database passed"; exit 1; \
 	fi
-	@for rule in sdc_objects macros supply_pins; do \
+	@for rule in sdc_objects constrained macros supply_pins; do \
 	  grep -q "^FAIL $$rule" $(BUILD)/gate_test.log || \
 	    { echo "gate_test: $$rule not caught"; tail -20 $(BUILD)/gate_test.log; exit 1; }; \
 	done
-	@echo "gate_test: damaged database rejected on sdc_objects, macros and supply_pins"
+	@echo "gate_test: damaged database rejected on sdc_objects, constrained, macros and supply_pins"
 
 # --------------------------------------------------------------------------
 # Tests and continuous integration

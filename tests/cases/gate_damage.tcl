@@ -1,6 +1,6 @@
 # ==========================================================================
 # gate_damage.tcl
-# Opens one supply pin and pushes a macro off the core
+# Opens a supply pin, moves a macro, adds a bare output
 # ==========================================================================
 
 # Deliberate faults for the flow gate: the first standard cell loses its
@@ -22,6 +22,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     set width [[$inst getMaster] getWidth]
     $inst setPlacementStatus PLACED
     $inst setLocation [expr {[$core xMin] - $width / 2}] [lindex [$inst getLocation] 1]
+    break
+  }
+}
+
+# A new output port on the first flop's output net has no output delay, so
+# its endpoint is unconstrained
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm QN] getNet]
+    set port [odb::dbBTerm_create $net gate_probe]
+    $port setIoType OUTPUT
     break
   }
 }

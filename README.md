@@ -52,8 +52,6 @@ What is open:
 - Mutants: the bars pass at both levels, with 2 survivors at the top and 6
   at the partition, listed with their reasons in `runs/r06_mutants.rst`.
   One of them (a valid-flag bit of one bank word) is not explained.
-- The flow gate's test shows three of its four rules failing on a damaged
-  database; the unconstrained-endpoint rule has no damaged case yet.
 - Crossing, scan shift simulation, flat timing, SLVT share, clock slew and
   hot-spot scripts: not written yet.
 
