@@ -45,6 +45,25 @@ proc set_parasitic_model {} {
   set_routing_layers -signal M2-$max_signal_layer -clock M2-$max_signal_layer
 }
 
+# Slow and fast corners in one session, for the stages that repair hold
+proc read_corner_views {} {
+  suppress_message STA 1212
+  define_corners slow fast
+  foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS) $::env(PARTITION_SLOW_LIBS)] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS) $::env(PARTITION_FAST_LIBS)] {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc load_stage_corners {db_file} {
+  read_physical_views
+  read_corner_views
+  read_db $db_file
+  apply_dont_use
+}
+
 proc load_stage {db_file} {
   read_physical_views
   read_timing_views
@@ -69,7 +88,7 @@ proc report_stage_timing {stage} {
   report_tns -digits 1 >> $report
   report_wns -digits 1 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-  puts "flow: $stage: worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
+  puts "flow: $stage: worst setup slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps, worst hold slack [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 }
 
 # Utilization counts cells and SRAMs over the core that partitions leave

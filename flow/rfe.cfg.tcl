@@ -75,6 +75,27 @@ set place_density 0.60
 set route_probe_iterations 8
 
 # --------------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------------
+
+# Hold margin (ps) at the fast corner over the placement estimate
+# SRAM clock pins join the tree this far ahead of the registers (ps),
+# from a buffer within reach (um)
+set sram_clock_lead  40
+set sram_clock_reach 30
+
+set hold_margin 10
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+set route_adjustment  0.25
+set route_iterations  30
+set min_clock_layer   M4
+set detail_route_iterations 64
+
+# --------------------------------------------------------------------------
 # Die size
 # --------------------------------------------------------------------------
 

@@ -1,0 +1,161 @@
+# ==========================================================================
+# cts.tcl
+# Clock trees, then setup and hold repair at both corners
+# ==========================================================================
+
+source flow/common.tcl
+load_stage_corners $build_dir/5_place.odb
+read_sdc $::env(SDC)
+set_parasitic_model
+
+# The platform's clock wire estimate is the layer average; the trunks run
+# on M5, whose resistance is far lower
+set_wire_rc -clock -layer M5
+
+# --------------------------------------------------------------------------
+# SRAM clock pins
+# --------------------------------------------------------------------------
+
+# The tree builder would give the SRAMs a tree of their own and clock them
+# well ahead of their registers. Their pins come off the net here and hang on
+# a leaf of the register tree below that net after the build.
+set sram_clock_pins {}
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || ![string match fake* [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![string match *clk [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend sram_clock_pins [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "flow: cts: [llength $sram_clock_pins] SRAM clock pins held off the tree"
+
+# --------------------------------------------------------------------------
+# Tree
+# --------------------------------------------------------------------------
+
+clock_tree_synthesis -root_buf [lindex $::env(CLOCK_BUFFERS) end] -buf_list $::env(CLOCK_BUFFERS) \
+  -sink_clustering_enable -balance_levels
+
+# Clock buffers in the tree below a net
+proc tree_buffers {net} {
+  set buffers {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend buffers $inst
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+  return $buffers
+}
+
+# Each SRAM clock pin joins the output of the buffer in its own tree, within
+# reach of the pin, whose arrival lies nearest a little ahead of the mean
+# register arrival. An early SRAM clock eases hold at its inputs and setup
+# from its outputs, and costs only setup into the SRAM.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [sta::all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival]} {
+    lappend arrivals $arrival
+  }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set target [expr {$mean_arrival - $sram_clock_lead}]
+puts [format "flow: cts: mean register clock arrival %.1f ps, SRAM clock target %.1f ps" $mean_arrival $target]
+
+foreach entry $sram_clock_pins {
+  lassign $entry iterm net_name
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  set choice {}
+  foreach buffer [tree_buffers [[block] findNet $net_name]] {
+    lassign [$buffer getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $sram_clock_reach * 1000} {
+      continue
+    }
+    set output [get_pins -of_objects [get_cells [$buffer getName]] -filter "direction == output"]
+    set cost [expr {abs([get_property $output arrival_max_rise] - $target)}]
+    if {![llength $best] || $cost < $best} {
+      set best $cost
+      set choice $buffer
+    }
+  }
+  if {$choice eq ""} {
+    error "cts: no clock buffer within reach of [[$iterm getInst] getName]"
+  }
+  foreach out [$choice getITerms] {
+    if {[$out isOutputSignal]} {
+      $iterm connect [$out getNet]
+    }
+  }
+}
+puts "flow: cts: SRAM clock pins joined to the tree"
+
+detailed_placement
+estimate_parasitics -placement
+write_db $build_dir/6_cts.tree.odb
+
+# --------------------------------------------------------------------------
+# Port budgets on the built tree
+# --------------------------------------------------------------------------
+
+# The SDC measures port delays from the registers' mean clock arrival, so it
+# is read again now that the tree exists
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $build_dir/6_cts.skew.txt
+report_clock_latency -digits 1 >> $build_dir/6_cts.skew.txt
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -repair_tns 100
+
+# Hold at the fast corner, with margin for the routed parasitics and for
+# the flat timing of the top, which reads a few ps worse than the block
+# The platform bars every fractional-drive cell, the hold buffers (HB)
+# among them. Each of those gives several plain buffers' delay in one cell.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+
+report_stage_timing 6_cts
+report_stage_area 6_cts
+write_db $build_dir/6_cts.odb

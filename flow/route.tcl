@@ -1,0 +1,73 @@
+# ==========================================================================
+# route.tcl
+# Global route, repair on routed estimates, detailed route, fill
+# ==========================================================================
+
+source flow/common.tcl
+load_stage_corners $build_dir/6_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_parasitic_model
+set_wire_rc -clock -layer M5
+
+# --------------------------------------------------------------------------
+# Global route
+# --------------------------------------------------------------------------
+
+set_global_routing_layer_adjustment M2-$max_signal_layer $route_adjustment
+
+# The global router blocks its top layer wherever a macro obstructs the
+# layer below, which at the top takes all of M7 over the partitions. It
+# routes to one layer more, given no capacity, so that M7 keeps its tracks.
+set tech [[ord::get_db] getTech]
+set guide_layer [[$tech findRoutingLayer [expr {[[$tech findLayer $max_signal_layer] getRoutingLevel] + 1}]] getName]
+set_routing_layers -signal M2-$guide_layer -clock $min_clock_layer-$guide_layer
+set_global_routing_layer_adjustment $guide_layer 1.0
+
+global_route -congestion_iterations $route_iterations -verbose \
+  -congestion_report_file $build_dir/7_route.congestion.rpt
+report_congestion 7_route
+
+# --------------------------------------------------------------------------
+# Repair on routed estimates
+# --------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_stage_timing 7_route.global
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+# The platform bars every fractional-drive cell, the hold buffers (HB)
+# among them. Each of those gives several plain buffers' delay in one cell.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/7_route.incremental.rpt
+estimate_parasitics -global_routing
+report_stage_timing 7_route.repaired
+
+# --------------------------------------------------------------------------
+# Detailed route
+# --------------------------------------------------------------------------
+
+detailed_route -bottom_routing_layer M1 -top_routing_layer $max_signal_layer \
+  -droute_end_iter $detail_route_iterations -output_drc $build_dir/7_route.drc.rpt -verbose 1
+
+# --------------------------------------------------------------------------
+# Fill
+# --------------------------------------------------------------------------
+
+set fill_cells {}
+foreach pattern {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*} {
+  foreach master [get_lib_cells */$pattern] {
+    lappend fill_cells [get_name $master]
+  }
+}
+filler_placement [lsort -unique $fill_cells]
+global_connect
+check_placement
+
+report_stage_area 7_route
+write_db $build_dir/7_route.odb
