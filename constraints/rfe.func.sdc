@@ -77,9 +77,16 @@ set_output_delay {*}$core_edge -max 375 $result_outputs
 set_output_delay {*}$core_edge -min 0 $result_outputs
 
 # Scan ports carry nothing in this mode and only settle within the cycle, a
-# quarter of it outside
-set scan_inputs [get_ports {scan_in*}]
-set scan_outputs [get_ports {scan_out*}]
+# quarter of it outside. The flow stitches the APB registers last, on chain
+# 49, whose ports are timed on apb_clk below.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 49} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set scan_inputs [get_ports $core_scan_inputs]
+set scan_outputs [get_ports $core_scan_outputs]
 set_input_delay {*}$core_edge -max 235 $scan_inputs
 set_input_delay {*}$core_edge -min 0 $scan_inputs
 set_output_delay {*}$core_edge -max 235 $scan_outputs
@@ -97,6 +104,11 @@ set_input_delay {*}$apb_edge -max 5000 $apb_inputs
 set_input_delay {*}$apb_edge -min 0 $apb_inputs
 set_output_delay {*}$apb_edge -max 5000 $apb_outputs
 set_output_delay {*}$apb_edge -min 0 $apb_outputs
+
+set_input_delay {*}$apb_edge -max 235 [get_ports {scan_in[49]}]
+set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[49]}]
+set_output_delay {*}$apb_edge -max 235 [get_ports {scan_out[49]}]
+set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[49]}]
 
 # --------------------------------------------------------------------------
 # Resets
