@@ -22,13 +22,13 @@ mkdir -p "$logs"
 # sign-off of RTL and bench
 signoff_job() {
   local level=$1
-  signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j "$jobs" \
+  signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants -j "$jobs" \
     --out "build/signoff/ci.$level"
 }
 
 # partition flow through placement
 partition_job() {
-  make LEVEL=rfe_shard THREADS="$jobs" place abstract \
+  make LEVEL=rfe_shard THREADS="$jobs" ABSTRACT_FROM=5_place place abstract \
     && make LEVEL=rfe_shard THREADS="$jobs" gate gate_test check \
     && signoff run signoff/rfe_shard.toml --early build/rfe_shard/5_place.odb \
          --out build/signoff/ci.rfe_shard.early

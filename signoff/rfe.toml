@@ -3,13 +3,13 @@
 # Sign-off configuration of the top level
 # ==========================================================================
 
-include = "signoff/rfe.limits.toml"
+include = ["signoff/rfe.limits.toml", "signoff/rfe.bumps.toml"]
 design  = "design.json"
 
 [files]
 synth = "build/rfe/1_synth.v"
-odb   = "build/rfe/6_final.odb"
-gds   = "build/rfe/6_final.gds"
+odb   = "build/rfe/8_final.odb"
+gds   = "build/rfe/8_final.gds"
 
 # modes
 [[mode]]
@@ -37,9 +37,9 @@ output_ns = [0.0, 3.0]
 # hardened partition
 [[macro]]
 name = "rfe_shard"
-lef  = "build/rfe_shard/6_abstract.lef"
-gds  = "build/rfe_shard/6_final.gds"
-lib  = { slow = "build/rfe_shard/6_abstract_SS.lib", typical = "build/rfe_shard/6_abstract_TT.lib", fast = "build/rfe_shard/6_abstract_FF.lib" }
+lef  = "build/rfe_shard/9_abstract.lef"
+gds  = "build/rfe_shard/8_final.gds"
+lib  = { slow = "build/rfe_shard/9_abstract_SS.lib", typical = "build/rfe_shard/9_abstract_TT.lib", fast = "build/rfe_shard/9_abstract_FF.lib" }
 
 # memories
 [[macro]]
@@ -62,3 +62,75 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan cells and chains are added by the flow after synthesis"
+
+# ==========================================================================
+# coverage
+# ==========================================================================
+
+[[coverage.exclude]]
+module = "rfe_core_regs"
+text   = ["default: read_data <= 32'd0;"]
+reason = "the APB side forwards only registers 1 to 4 and answers ID and unmapped addresses itself"
+
+[[coverage.exclude]]
+module = "rfe_apb"
+text   = ["end else if (!acknowledge_sync) begin"]
+reason = "at the specified clocks the acknowledge falls within 4 clk cycles of the request, before the APB side looks again after a response or a presetn of the minimum length"
+
+# ==========================================================================
+# crossings
+# ==========================================================================
+
+# resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_ctrl.u_core_sync.stage1"]
+modes  = ["func"]
+stages = 2
+reason = "rst_n is asynchronous and is released through a two-register synchronizer on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_reset_ctrl.u_apb_sync.stage1"]
+modes  = ["func"]
+stages = 2
+reason = "presetn is asynchronous and is released through a two-register synchronizer on apb_clk"
+
+# register handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["register_request"]
+to     = ["u_core_regs.u_request_sync.stage1"]
+stages = 2
+reason = "the request is a level from an APB register and is synchronized into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["register_acknowledge", "core_ready"]
+to     = ["u_apb.u_sync.stage1"]
+stages = 2
+reason = "the acknowledge and the core ready flag are levels from core registers and are synchronized into apb_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["register_index", "register_write", "register_data", "register_strobe"]
+to     = ["register_read_data", "u_core_regs.error"]
+reason = "the APB side loads these a cycle before it raises the request and holds them until the acknowledge returns, and the core uses them only in the cycle that serves the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["register_read_data"]
+to     = ["prdata"]
+reason = "the core loads the read data with the acknowledge and holds it until the next request, and the APB side takes it only on the synchronized acknowledge"
+
+# unused APB inputs
+[[allow]]
+what   = "unread_input"
+names  = ["penable", "pstrb[2]", "pstrb[3]",
+          "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]",
+          "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]",
+          "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]",
+          "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "only ERROR bits 15 to 0 are writable, so the upper write data and strobes are never read, and an access starts on psel alone"

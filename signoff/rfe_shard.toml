@@ -8,8 +8,8 @@ design = "designs/rfe_shard.json"
 
 [files]
 synth = "build/rfe_shard/1_synth.v"
-odb   = "build/rfe_shard/6_final.odb"
-gds   = "build/rfe_shard/6_final.gds"
+odb   = "build/rfe_shard/8_final.odb"
+gds   = "build/rfe_shard/8_final.gds"
 
 # modes
 [[mode]]
@@ -61,3 +61,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan cells and chains are added by the flow after synthesis"
+
+# ==========================================================================
+# crossings
+# ==========================================================================
+
+# No entries are needed. The partition has one clock in each mode, and rst_n
+# comes from a register of the top on the same clock, so the SDC times every
+# input against that clock.

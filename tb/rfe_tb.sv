@@ -38,6 +38,7 @@ module rfe_tb;
   logic pclk;
   logic rst_n;
   logic presetn;
+  logic scan_mode;
   real  period_ns;
   int   seed;
   string test_name;
@@ -102,7 +103,7 @@ module rfe_tb;
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_clk    (1'b0),
-    .scan_mode   (1'b0),
+    .scan_mode   (scan_mode),
     .scan_en     (1'b0),
     .scan_in     ('0),
     .scan_out    (),
@@ -210,6 +211,8 @@ module rfe_tb;
   longint reset_rise_cycle;
   longint first_emb_after_reset [STREAMS];
 
+  // Senders and monitors hold still in shift mode, since the design takes
+  // no transfer while its clocks are stopped.
   for (genvar s = 0; s < STREAMS; s++) begin : g_sender
 
     always @(posedge clk) begin
@@ -218,7 +221,7 @@ module rfe_tb;
         post_valid[s] <= 1'b0;
         post_shown[s] = 1'b0;
         post_idle[s] = 0;
-      end else begin
+      end else if (!scan_mode) begin
         if (post_valid[s] && !post_ready[s]) begin
           post_stalls[s]++;
           if (post_taken[s] >= range_low[s] && post_taken[s] < range_high[s]) begin
@@ -269,7 +272,7 @@ module rfe_tb;
         emb_shown[s] = 1'b0;
         emb_idle[s] = 0;
         emb_stall_run[s] = 0;
-      end else begin
+      end else if (!scan_mode) begin
         if (emb_valid[s] && !emb_ready[s]) begin
           emb_stall_run[s]++;
           if (emb_stall_run[s] > emb_stall_max[s]) begin
@@ -334,78 +337,82 @@ module rfe_tb;
   always @(posedge clk) begin
     logic [63:0] expected;
     longint number;
-    if (rst_n && res_valid_before && !res_ready_before) begin
-      if (res_valid !== 1'b1 || res_data !== res_data_before || res_last !== res_last_before) begin
-        fail("result beat changed or withdrawn before it was taken");
+    if (!scan_mode) begin
+      if (rst_n && res_valid_before && !res_ready_before) begin
+        if (res_valid !== 1'b1 || res_data !== res_data_before || res_last !== res_last_before) begin
+          fail("result beat changed or withdrawn before it was taken");
+        end
       end
+      if (res_valid === 1'b1 && rst_n && core_edges_high > 17) begin
+        number = results_taken / TOPK;
+        if (number < MAX_QUERIES && first_result_cycle[number] < 0) begin
+          first_result_cycle[number] = cycle;
+          first_result_time[number] = $realtime;
+        end
+      end
+      if (res_valid === 1'b1 && res_ready) begin
+        if (sb.expected_results.size() == 0) begin
+          fail($sformatf("unexpected result beat %h", res_data));
+        end
+        expected = sb.expected_results.pop_front();
+        if (res_data !== expected) begin
+          fail($sformatf("result beat %h, expected %h (query %0d rank %0d: doc %0d score %0d)",
+                         res_data, expected, expected[63:48], expected[47:44], expected[43:32],
+                         $signed(expected[31:0])));
+        end
+        if (res_last !== (expected[47:44] == 4'd15)) begin
+          fail($sformatf("res_last %b on rank %0d", res_last, expected[47:44]));
+        end
+        results_taken++;
+        last_progress = cycle;
+      end
+      res_valid_before <= res_valid;
+      res_ready_before <= res_ready;
+      res_last_before <= res_last;
+      res_data_before <= res_data;
+      case (res_ready_mode)
+        READY_LOW:  res_ready <= 1'b0;
+        READY_HIGH: res_ready <= 1'b1;
+        default:    res_ready <= sb.random_percent(res_ready_percent);
+      endcase
     end
-    if (res_valid === 1'b1 && rst_n && core_edges_high > 17) begin
-      number = results_taken / TOPK;
-      if (number < MAX_QUERIES && first_result_cycle[number] < 0) begin
-        first_result_cycle[number] = cycle;
-        first_result_time[number] = $realtime;
-      end
-    end
-    if (res_valid === 1'b1 && res_ready) begin
-      if (sb.expected_results.size() == 0) begin
-        fail($sformatf("unexpected result beat %h", res_data));
-      end
-      expected = sb.expected_results.pop_front();
-      if (res_data !== expected) begin
-        fail($sformatf("result beat %h, expected %h (query %0d rank %0d: doc %0d score %0d)",
-                       res_data, expected, expected[63:48], expected[47:44], expected[43:32],
-                       $signed(expected[31:0])));
-      end
-      if (res_last !== (expected[47:44] == 4'd15)) begin
-        fail($sformatf("res_last %b on rank %0d", res_last, expected[47:44]));
-      end
-      results_taken++;
-      last_progress = cycle;
-    end
-    res_valid_before <= res_valid;
-    res_ready_before <= res_ready;
-    res_last_before <= res_last;
-    res_data_before <= res_data;
-    case (res_ready_mode)
-      READY_LOW:  res_ready <= 1'b0;
-      READY_HIGH: res_ready <= 1'b1;
-      default:    res_ready <= sb.random_percent(res_ready_percent);
-    endcase
   end
 
   // ========================================================================
   // Reset windows
   // ========================================================================
 
-
   // ports stay closed from the fifth edge after rst_n falls until the
-  // internal reset has run its 16 cycles behind the synchronizer
+  // internal reset has run its 16 cycles behind the synchronizer, except in
+  // shift mode, which holds the resets inactive
   always @(posedge clk) begin
     bit quiet;
-    if (!rst_n) begin
-      core_edges_low++;
-      core_edges_high = 0;
-    end else begin
-      core_edges_high++;
-    end
-    quiet = (!rst_n && core_edges_low >= 5) || (rst_n && core_edges_high <= 17);
-    if (quiet) begin
-      for (int s = 0; s < STREAMS; s++) begin
-        if (post_ready[s] !== 1'b0 || emb_ready[s] !== 1'b0) begin
-          fail($sformatf("stream %0d ready during the core reset", s));
+    if (!scan_mode) begin
+      if (!rst_n) begin
+        core_edges_low++;
+        core_edges_high = 0;
+      end else begin
+        core_edges_high++;
+      end
+      quiet = (!rst_n && core_edges_low >= 5) || (rst_n && core_edges_high <= 17);
+      if (quiet) begin
+        for (int s = 0; s < STREAMS; s++) begin
+          if (post_ready[s] !== 1'b0 || emb_ready[s] !== 1'b0) begin
+            fail($sformatf("stream %0d ready during the core reset", s));
+          end
+        end
+        if (res_valid !== 1'b0) begin
+          fail("res_valid during the core reset");
         end
       end
-      if (res_valid !== 1'b0) begin
-        fail("res_valid during the core reset");
+      if (rst_n) begin
+        core_edges_low = 0;
       end
-    end
-    if (rst_n) begin
-      core_edges_low = 0;
     end
   end
 
   always @(posedge pclk) begin
-    if (!presetn) begin
+    if (!presetn && !scan_mode) begin
       apb_edges_low++;
       if (apb_edges_low >= 4 && (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== 32'd0)) begin
         fail("APB outputs not 0 during the APB reset");
@@ -699,6 +706,54 @@ module rfe_tb;
   task automatic wait_core_ready();
     wait_cycles(24);
     repeat (3) @(posedge pclk);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Shift mode with scan_clk held low
+  // ------------------------------------------------------------------------
+
+  // The mode changes only while clk and pclk are both low, so that neither
+  // clock mux makes an edge. Both resets are pulsed well past their minimum
+  // lengths inside the pause and must have no effect.
+  task automatic shift_mode_pause();
+    logic [2*STREAMS-1:0] ready_held;
+    logic [65:0]          result_held;
+    logic [33:0]          apb_held;
+    @(negedge pclk);
+    @(negedge clk);
+    scan_mode = 1'b1;
+    for (int s = 0; s < STREAMS; s++) begin
+      ready_held[2*s +: 2] = {post_ready[s], emb_ready[s]};
+    end
+    result_held = {res_valid, res_last, res_data};
+    apb_held = {pready, pslverr, prdata};
+
+    for (int i = 0; i < 200; i++) begin
+      @(posedge clk);
+      if (i == 20) begin
+        rst_n = 1'b0;
+        presetn = 1'b0;
+      end
+      if (i == 150) begin
+        rst_n = 1'b1;
+        presetn = 1'b1;
+      end
+      for (int s = 0; s < STREAMS; s++) begin
+        if ({post_ready[s], emb_ready[s]} !== ready_held[2*s +: 2]) begin
+          fail($sformatf("stream %0d ready moved in shift mode", s));
+        end
+      end
+      if ({res_valid, res_last, res_data} !== result_held) begin
+        fail("result port moved in shift mode");
+      end
+      if ({pready, pslverr, prdata} !== apb_held) begin
+        fail("APB outputs moved in shift mode");
+      end
+    end
+
+    @(negedge pclk);
+    @(negedge clk);
+    scan_mode = 1'b0;
   endtask
 
   // ========================================================================
@@ -1480,6 +1535,14 @@ module rfe_tb;
     if (sb.expected_error != 16'h74AD || sb.expected_drops <= 65535) begin
       bench_bug($sformatf("malformed query sets %h and drops %0d in the model", sb.expected_error, sb.expected_drops));
     end
+
+    // shift mode in the dense phase of query 1, which must then complete
+    // with ERROR and DROP_COUNT kept
+    if (emb_taken[0] < QUERY_BEATS + FRAME_BEATS || emb_taken[0] > 2 * QUERY_BEATS - 1000) begin
+      bench_bug($sformatf("query 1 not in its dense phase at the shift mode pause (beat %0d)", emb_taken[0]));
+    end
+    shift_mode_pause();
+    $display("shift mode pause at embedding beat %0d", emb_taken[0]);
     expect_register(REG_ERROR, {16'd0, sb.expected_error}, 32'h0000_FFFF, "ERROR");
     expect_register(REG_DROP_COUNT, 32'(sb.expected_drops), 32'hFFFF_FFFF, "DROP_COUNT");
 
@@ -1756,6 +1819,7 @@ module rfe_tb;
     logic [15:0] error_before;
     realtime offset;
     realtime jitter;
+    int lead;
     string name;
 
     // power-up from whatever state the simulator gave
@@ -1778,18 +1842,21 @@ module rfe_tb;
     jitter = (seed % 10) * 0.5ns;
     for (int kind = 0; kind < 3; kind++) begin
       name = kind == 0 ? "core" : kind == 1 ? "APB" : "both";
-      for (int step = 0; step < 18; step++) begin
+      for (int step = -4; step < 18; step++) begin
         arm_error();
         error_before = sb.expected_error;
         offset = step * 5ns + jitter;
+
+        // a negative offset starts the reset up to two pclk cycles ahead
+        lead = step < 0 ? 2 : 0;
         fork
           begin
-            @(posedge pclk);
+            repeat (1 + lead) @(posedge pclk);
             apb_transfer(1'b0, REG_ERROR, 32'd0, 4'd0);
           end
           begin
             @(posedge pclk);
-            #(offset);
+            #(offset + lead * 10ns);
             min_reset(kind);
           end
         join
@@ -1804,6 +1871,13 @@ module rfe_tb;
           end
         end else if (kind == 0) begin
           fail($sformatf("core reset at %0.1f ns dropped an APB access", offset / 1.0ns));
+        end
+
+        // A core reset that starts ahead of the access holds the internal
+        // reset over all of it, so the access must answer pslverr.
+        if (kind == 0 && step < 0 && (!apb_error || apb_data !== 32'd0)) begin
+          fail($sformatf("core reset at %0.1f ns: access in the reset gives pslverr %b data %h",
+                         offset / 1.0ns, apb_error, apb_data));
         end
 
         // an access in the first cycle after the reset ends
@@ -1825,7 +1899,7 @@ module rfe_tb;
         wait_core_ready();
         expect_register(REG_ERROR, {16'd0, sb.expected_error}, 32'h0000_FFFF, {"ERROR after a ", name, " reset"});
       end
-      $display("%s reset swept over 18 starts in one ERROR read", name);
+      $display("%s reset swept over 22 starts around one ERROR read", name);
     end
 
     // both at once, then a query
@@ -1868,6 +1942,7 @@ module rfe_tb;
   initial begin
     rst_n = 1'b0;
     presetn = 1'b0;
+    scan_mode = 1'b0;
     apb_pending = 1'b0;
     res_ready = 1'b0;
     res_ready_mode = READY_LOW;
