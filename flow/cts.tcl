@@ -118,6 +118,98 @@ foreach entry $sram_clock_pins {
 }
 puts "flow: cts: SRAM clock pins joined to the tree"
 
+# --------------------------------------------------------------------------
+# Clock root balance
+# --------------------------------------------------------------------------
+
+# Clock pins of the registers below a net, through the tree's buffers
+proc register_clock_pins {net} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach name $pins {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+# A short tree that shares scan_clk with a deep one is delayed at its root by
+# a chain of buffers, so that shift and capture paths between the two need no
+# hold buffers. Each pair names the net to delay and the net to match.
+if {[info exists clock_root_balance]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  foreach {late_name early_name} $clock_root_balance {
+    set late_net [[block] findNet $late_name]
+    set early_net [[block] findNet $early_name]
+    estimate_parasitics -placement
+    set late_pins [register_clock_pins $late_net]
+    set gap [expr {[mean_arrival [register_clock_pins $early_net]] - [mean_arrival $late_pins]}]
+    set count [expr {int($gap / $clock_delay_step)}]
+
+    # Loads move to the end of the chain, and the chain sits at the driver
+    set loads {}
+    foreach iterm [$late_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set location {}
+    foreach iterm [$late_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set location [[$iterm getInst] getLocation]
+      }
+    }
+    set master [[ord::get_db] findMaster $clock_delay_cell]
+    set net $late_net
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [odb::dbInst_create [block] $master clock_delay_${late_name}_$index]
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create [block] clock_delay_${late_name}_net_$index]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    estimate_parasitics -placement
+    puts [format "flow: cts: %s delayed by %d buffers for a gap of %.1f ps, now %.1f ps" $late_name $count $gap \
+      [expr {[mean_arrival [register_clock_pins $early_net]] - [mean_arrival $late_pins]}]]
+  }
+}
+
 detailed_placement
 estimate_parasitics -placement
 write_db $build_dir/6_cts.tree.odb

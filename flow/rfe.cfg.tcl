@@ -84,6 +84,13 @@ set route_probe_iterations 8
 set sram_clock_lead  40
 set sram_clock_reach 30
 
+# The APB tree is two levels deep and the core tree ten. Both carry
+# scan_clk in shift mode, so the APB root is delayed to the core's mean
+# arrival by a chain of buffers of about this delay each (ps).
+set clock_root_balance {apb_clk core_clk}
+set clock_delay_cell   BUFx4_ASAP7_75t_L
+set clock_delay_step   20
+
 set hold_margin 10
 
 # --------------------------------------------------------------------------
@@ -91,9 +98,12 @@ set hold_margin 10
 # --------------------------------------------------------------------------
 
 set route_adjustment  0.25
-set route_iterations  30
 set min_clock_layer   M4
-set detail_route_iterations 64
+
+# Each rip-up round of the global router takes about a minute here, and
+# detailed routing stops after 20 rounds with what it has left
+set route_iterations  10
+set detail_route_iterations 20
 
 # --------------------------------------------------------------------------
 # Die size

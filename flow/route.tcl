@@ -25,7 +25,9 @@ set guide_layer [[$tech findRoutingLayer [expr {[[$tech findLayer $max_signal_la
 set_routing_layers -signal M2-$guide_layer -clock $min_clock_layer-$guide_layer
 set_global_routing_layer_adjustment $guide_layer 1.0
 
-global_route -congestion_iterations $route_iterations -verbose \
+# Overflow is reported and left for the detailed router, so that a first
+# pass always reaches a layout
+global_route -congestion_iterations $route_iterations -allow_congestion -verbose \
   -congestion_report_file $build_dir/7_route.congestion.rpt
 report_congestion 7_route
 
@@ -52,17 +54,23 @@ report_stage_timing 7_route.repaired
 # Detailed route
 # --------------------------------------------------------------------------
 
-detailed_route -bottom_routing_layer M1 -top_routing_layer $max_signal_layer \
-  -droute_end_iter $detail_route_iterations -output_drc $build_dir/7_route.drc.rpt -verbose 1
+set_routing_layers -signal M2-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+detailed_route -droute_end_iter $detail_route_iterations -output_drc $build_dir/7_route.drc.rpt -verbose 1
+
+write_db $build_dir/7_route.detail.odb
 
 # --------------------------------------------------------------------------
 # Fill
 # --------------------------------------------------------------------------
 
+# Filler and decap cells have no timing view, so they are found by master
 set fill_cells {}
-foreach pattern {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*} {
-  foreach master [get_lib_cells */$pattern] {
-    lappend fill_cells [get_name $master]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[string match FILLER*_ASAP7_75t_* $name] || [string match DECAPx*_ASAP7_75t_* $name]} {
+      lappend fill_cells $name
+    }
   }
 }
 filler_placement [lsort -unique $fill_cells]
