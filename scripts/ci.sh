@@ -6,8 +6,8 @@
 
 # Usage: scripts/ci.sh [THREADS]
 # Four jobs share the machine: sign-off of the RTL and bench at each level
-# (mutants included), the partition through placement with its gate,
-# floorplan check and early sign-off, and the own tests with the top's
+# (coverage and mutants included), the partition through placement with its gate,
+# floorplan check and early sign-off on views written from placement, and the own tests with the top's
 # synthesis and early sign-off. Any failing job fails the run.
 
 set -uo pipefail
