@@ -1,11 +1,14 @@
 # ==========================================================================
 # check_floorplan.tcl
-# Floorplan, pin, macro, layer and scan rules on a placed level
+# Floorplan and layout rules on a placed or final level
 # ==========================================================================
 
 # Run by OpenROAD from the repository root with LEVEL and BUILD_DIR set.
-# CHECK_MUTATION names a script that damages the placed database first, so
-# that a test can show that the rule it breaks is caught.
+# CHECK_STAGE names the database (5_place by default). CHECK_LAYOUT=1 adds
+# the rules of the routed layout and takes the bumps that sign-off uses
+# (CHECK_BUMPS, signoff/LEVEL.bumps.toml by default). CHECK_MUTATION names a
+# script that damages the database first, so that a test can show that the
+# rule it breaks is caught.
 
 set level     $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
@@ -36,23 +39,29 @@ proc um {value} {
 # --------------------------------------------------------------------------
 
 # Taps come after sizing, so cells and macros count without them. A
-# hardened partition takes its area out of the core instead.
+# hardened partition takes its area out of the core instead. Fill and decap
+# exist only after routing and are left out too.
+proc utilization_of {utilization_block} {
+  set core [$utilization_block getCoreArea]
+  set area 0.0
+  set free [expr {double([$core dx]) * [$core dy]}]
+  foreach inst [$utilization_block getInsts] {
+    set master [$inst getMaster]
+    set size [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock] && ![string match fake* [$master getName]]} {
+      set free [expr {$free - $size}]
+    } elseif {[$master getType] ne "CORE_WELLTAP" && ![regexp {^(FILLER|DECAP)} [$master getName]]} {
+      set area [expr {$area + $size}]
+    }
+  }
+  return [expr {$area / $free}]
+}
+
 set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan $build_dir/2_floorplan.odb
 set floorplan_block [[$floorplan getChip] getBlock]
 set core [$floorplan_block getCoreArea]
-set area 0.0
-set free [expr {double([$core dx]) * [$core dy]}]
-foreach inst [$floorplan_block getInsts] {
-  set master [$inst getMaster]
-  set size [expr {double([$master getWidth]) * [$master getHeight]}]
-  if {[$master isBlock] && ![string match fake* [$master getName]]} {
-    set free [expr {$free - $size}]
-  } elseif {[$master getType] ne "CORE_WELLTAP"} {
-    set area [expr {$area + $size}]
-  }
-}
-set measured [expr {$area / $free}]
+set measured [utilization_of $floorplan_block]
 set detail [format "%.1f%% at the floorplan, target %.1f%%" [expr {100 * $measured}] [expr {100 * $utilization}]]
 set ok [expr {abs($measured - $utilization) <= 0.02}]
 
@@ -73,10 +82,12 @@ if {!$ok && [info exists strip_min_height] && $measured < $utilization} {
 verdict utilization $ok $detail
 
 # --------------------------------------------------------------------------
-# Placed design
+# Placed or final design
 # --------------------------------------------------------------------------
 
-read_db $build_dir/5_place.odb
+set stage  [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "5_place"}]
+set layout [expr {[info exists ::env(CHECK_LAYOUT)] && $::env(CHECK_LAYOUT) eq "1"}]
+read_db $build_dir/$stage.odb
 if {[info exists ::env(CHECK_MUTATION)] && $::env(CHECK_MUTATION) ne ""} {
   puts "note: damaged by $::env(CHECK_MUTATION)"
   source $::env(CHECK_MUTATION)
@@ -256,18 +267,203 @@ if {[info exists keepout_size]} {
   }
   verdict keepout_routing [expr {![llength $missing]}] "blockage wanted on {$keepout_layers}, missing on {$missing}"
 
-  # Bumps feed the grid from M9, none of them over the keep-out
+  # Bumps feed the grid from M9, none of them over the keep-out. The final
+  # layout is held to the list that sign-off feeds.
+  if {$layout} {
+    set bumps_file [expr {[info exists ::env(CHECK_BUMPS)] ? $::env(CHECK_BUMPS) : "signoff/$level.bumps.toml"}]
+  } else {
+    set bumps_file $build_dir/3_pdn.bumps.toml
+  }
   set bumps 0
   set inside {}
-  set handle [open $build_dir/3_pdn.bumps.toml]
-  foreach {all x y} [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} [read $handle]] {
-    incr bumps
-    if {$x * 1000 >= $kx0 && $y * 1000 >= $ky0} {
-      lappend inside "$x,$y"
+  set bump_list {}
+  set handle [open $bumps_file]
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^\s*(\w+)\s*=\s*\[(.*)\]\s*$} $line -> net points]} {
+      continue
+    }
+    foreach {all x y} [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $points] {
+      incr bumps
+      lappend bump_list $net $x $y
+      if {$x * 1000 >= $kx0 && $y * 1000 >= $ky0} {
+        lappend inside "$x,$y"
+      }
     }
   }
   close $handle
-  verdict bumps [expr {$bumps > 0 && ![llength $inside]}] "$bumps bumps, [llength $inside] over the keep-out $inside"
+  verdict bumps [expr {$bumps > 0 && ![llength $inside]}] "$bumps bumps in $bumps_file, [llength $inside] over the keep-out $inside"
+}
+
+# --------------------------------------------------------------------------
+# Final layout
+# --------------------------------------------------------------------------
+
+# Routed shapes of a net, each as {layer xMin yMin xMax yMax}, a via on its
+# top layer
+set wire_iterator [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set wire_path_shape [odb::dbWirePathShape]
+
+proc net_shapes {net} {
+  global wire_iterator wire_path wire_path_shape
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $wire_iterator begin $wire
+    while {[$wire_iterator getNextPath $wire_path]} {
+      while {[$wire_iterator getNextShape $wire_path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $wire_path_shape]
+        set layer [odb::dbWirePathShape_layer_get $wire_path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [$via getTopLayer]
+        }
+        lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$box getTechLayer]
+      }
+      lappend shapes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $shapes
+}
+
+if {$layout} {
+  puts [format "NOTE %-20s %.1f%% on %s, by the same count" utilization \
+    [expr {100 * [utilization_of [block]]}] $stage]
+
+  # M8 and M9 at the top, and M7 over a partition, carry supply only
+  set top_level [[$tech findLayer $max_signal_layer] getRoutingLevel]
+  set high {}
+  set crossing {}
+  set signal_nets 0
+  set routed_nets 0
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr signal_nets
+    set shapes [net_shapes $net]
+    if {[llength $shapes]} {
+      incr routed_nets
+    }
+    set above ""
+    set inside 0
+    foreach shape $shapes {
+      lassign $shape layer x0 y0 x1 y1
+      if {[$layer getRoutingLevel] > $top_level} {
+        set above [$layer getName]
+      }
+      if {[info exists keepout_size] && $x1 > $kx0 && $x0 < $kx1 && $y1 > $ky0 && $y0 < $ky1} {
+        set inside 1
+      }
+    }
+    if {$above ne ""} {
+      lappend high "[$net getName] on $above"
+    }
+    if {$inside} {
+      lappend crossing [$net getName]
+    }
+  }
+  verdict signal_layers [expr {$routed_nets > 0 && ![llength $high]}] \
+    "$routed_nets of $signal_nets signal nets routed, [llength $high] above $max_signal_layer [lrange $high 0 4]"
+
+  if {[info exists keepout_size]} {
+    foreach bterm [[block] getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[$box xMax] > $kx0 && [$box xMin] < $kx1 && [$box yMax] > $ky0 && [$box yMin] < $ky1} {
+            lappend crossing "pin [$bterm getName]"
+          }
+        }
+      }
+    }
+    verdict keepout_wires [expr {![llength $crossing]}] \
+      "[llength $crossing] signal nets or pins inside the keep-out [lrange $crossing 0 4]"
+
+    # Sign-off rejects a bump that lies on no strap of its net
+    set m9 [$tech findLayer M9]
+    set off {}
+    foreach {net x y} $bump_list {
+      set bump_x [expr {round($x * 1000)}]
+      set bump_y [expr {round($y * 1000)}]
+      set on_strap 0
+      set supply [[block] findNet $net]
+      if {$supply ne "NULL"} {
+        foreach swire [$supply getSWires] {
+          foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $m9 && $bump_x >= [$box xMin] && $bump_x <= [$box xMax]
+                && $bump_y >= [$box yMin] && $bump_y <= [$box yMax]} {
+              set on_strap 1
+            }
+          }
+        }
+      }
+      if {!$on_strap} {
+        lappend off "$net $x,$y"
+      }
+    }
+    verdict bump_straps [expr {![llength $off]}] "[llength $off] bumps on no M9 strap of their net [lrange $off 0 4]"
+  }
+
+  # Channels: from each partition to the nearest one east and north of it,
+  # among those that share its rows or columns
+  set partitions {}
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match fake* [$master getName]]} {
+      lappend partitions [list [$inst getName] $inst]
+    }
+  }
+  set partitions [lmap entry [lsort -index 0 $partitions] {lindex $entry 1}]
+  if {[llength $partitions] > 1} {
+    set channel_max 12.0
+    set channels {}
+    set widest 0
+    foreach inst $partitions {
+      set box [$inst getBBox]
+      set east ""
+      set north ""
+      foreach other $partitions {
+        set other_box [$other getBBox]
+        if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin] && [$other_box xMin] >= [$box xMax]} {
+          set gap [expr {[$other_box xMin] - [$box xMax]}]
+          if {$east eq "" || $gap < [lindex $east 1]} {
+            set east [list [$other getName] $gap]
+          }
+        }
+        if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] && [$other_box yMin] >= [$box yMax]} {
+          set gap [expr {[$other_box yMin] - [$box yMax]}]
+          if {$north eq "" || $gap < [lindex $north 1]} {
+            set north [list [$other getName] $gap]
+          }
+        }
+      }
+      foreach neighbour [list $east $north] {
+        if {$neighbour ne ""} {
+          lassign $neighbour name gap
+          lappend channels [format "%s|%s %.3f" [$inst getName] $name [expr {$gap / 1000.0}]]
+          set widest [expr {max($widest, $gap)}]
+        }
+      }
+    }
+    verdict channels [expr {[llength $channels] > 0 && $widest <= round($channel_max * 1000)}] \
+      [format "%d channels, widest %.3f um, limit %.1f um: %s" [llength $channels] [expr {$widest / 1000.0}] $channel_max $channels]
+  }
 }
 
 # --------------------------------------------------------------------------
@@ -287,7 +483,8 @@ foreach inst [[block] getInsts] {
 verdict scan_flops [expr {$unscanned == 0 && $scan_flops > 0}] "$scan_flops scan flops, $unscanned plain flops"
 
 # What a scan path reaches from a net through the buffers that repair put on
-# it: the next flop's SI, or else a scan output port
+# it (hold buffers too, on the final layout): the next flop's SI, or else a
+# scan output port
 proc scan_successor {net} {
   set pending [list $net]
   set port ""
@@ -302,7 +499,7 @@ proc scan_successor {net} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         return [list flop $inst]
       }
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         lappend pending [[$inst findITerm Y] getNet]
       }
     }
@@ -326,7 +523,7 @@ proc feeds_partition {net} {
       if {[$master isBlock] && ![string match fake* [$master getName]]} {
         return 1
       }
-      if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [$master getName]]} {
         lappend pending [[[$iterm getInst] findITerm Y] getNet]
       }
     }

@@ -1,0 +1,18 @@
+# ==========================================================================
+# top.def
+# Top with two partition copies for the hot-spot scan
+# ==========================================================================
+
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN hotspot_top ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 60000 40000 ) ;
+COMPONENTS 4 ;
+    - u_shard0 rfe_shard + FIXED ( 5000 5000 ) N ;
+    - u_shard1 rfe_shard + FIXED ( 35000 5000 ) FN ;
+    - u_buffer BUFx2_ASAP7_75t_R + PLACED ( 20000 37800 ) N ;
+    - u_gate NAND2x1_ASAP7_75t_R + PLACED ( 29000 36720 ) FS ;
+END COMPONENTS
+END DESIGN
