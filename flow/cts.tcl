@@ -43,8 +43,12 @@ puts "flow: cts: [llength $sram_clock_pins] SRAM clock pins held off the tree"
 # Tree
 # --------------------------------------------------------------------------
 
+set tree_options {}
+if {[info exists clock_ndr]} {
+  lappend tree_options -apply_ndr $clock_ndr
+}
 clock_tree_synthesis -root_buf [lindex $::env(CLOCK_BUFFERS) end] -buf_list $::env(CLOCK_BUFFERS) \
-  -sink_clustering_enable -balance_levels
+  -sink_clustering_enable -balance_levels {*}$tree_options
 
 # Clock buffers in the tree below a net
 proc tree_buffers {net} {

@@ -88,6 +88,11 @@ set sram_clock_reach 30
 # scan_clk in shift mode, so the APB root is delayed to the core's mean
 # arrival by a chain of buffers of about this delay each (ps).
 set clock_root_balance {apb_clk core_clk}
+
+# Under overflow the global router drops the clock nets' double spacing one
+# net at a time, with a full set of rip-up rounds for each. The top's tree
+# is therefore built without it.
+set clock_ndr none
 set clock_delay_cell   BUFx4_ASAP7_75t_L
 set clock_delay_step   20
 
