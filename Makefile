@@ -470,3 +470,59 @@ check_layout_test:
 	@[ "$(LEVEL)" != rfe ] || grep -q '^FAIL channels .* widest 2[0-9]\.[0-9]* um' $(BUILD)/check_layout_test.log || \
 	  { echo "check_layout_test: the moved partition copy was not caught"; tail -20 $(BUILD)/check_layout_test.log; exit 1; }
 	@echo "check_layout_test: damaged $(LEVEL) layout rejected on $($(LEVEL)_LAYOUT_RULES)"
+
+# ==========================================================================
+# Full sign-off and hand-off
+# ==========================================================================
+
+# Both levels from the sources to GDS, the sign-off command at each level,
+# then the own scripts. It takes hours and runs outside CI. Every step runs
+# even after a failure, and the target fails if any step failed.
+SIGNOFF_JOBS ?= 6
+
+OWN_CHECKS = \
+  "LEVEL=rfe_shard check_layout" "LEVEL=rfe_shard check_layout_test" \
+  "LEVEL=rfe check_layout" "LEVEL=rfe check_layout_test" \
+  "LEVEL=rfe_shard scan_sim SCAN_STAGE=8_final" "LEVEL=rfe scan_sim SCAN_STAGE=8_final" "scan_sim_test" \
+  "flat_timing" "flat_timing_test" "slvt_share" "slvt_test" \
+  "LEVEL=rfe_shard ir_map" "LEVEL=rfe ir_map" "hotspot" "hotspot_test"
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory rfe || status=1; \
+	for level in rfe_shard rfe; do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own check: make $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL own check: make $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+# Views for chip integration, from the final databases and the last sign-off
+# run. The virus activity is the file that the power check simulated; it is
+# remade by `signoff run signoff/LEVEL.toml --only power`.
+HANDOFF = build/handoff
+
+handoff:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/rfe_shard $(HANDOFF)/rfe
+	cp build/rfe_shard/8_final.gds $(HANDOFF)/rfe_shard/rfe_shard.gds
+	cp build/rfe_shard/9_abstract.lef $(HANDOFF)/rfe_shard/rfe_shard.lef
+	for corner in SS TT FF; do cp build/rfe_shard/9_abstract_$$corner.lib $(HANDOFF)/rfe_shard/rfe_shard_$$corner.lib; done
+	cp build/rfe_shard/8_final.v $(HANDOFF)/rfe_shard/rfe_shard.v
+	cp build/rfe_shard/8_final.spef $(HANDOFF)/rfe_shard/rfe_shard.spef
+	cp constraints/rfe_shard.func.sdc constraints/rfe_shard.shift.sdc $(HANDOFF)/rfe_shard/
+	cp build/rfe/8_final.gds $(HANDOFF)/rfe/rfe.gds
+	cp build/rfe/8_final.v $(HANDOFF)/rfe/rfe.v
+	cp build/rfe/8_final.spef $(HANDOFF)/rfe/rfe.spef
+	cp constraints/rfe.func.sdc constraints/rfe.shift.sdc $(HANDOFF)/rfe/
+	cp flow/rfe.pdn.tcl flow/rfe_shard.pdn.tcl signoff/rfe.bumps.toml $(HANDOFF)/rfe/
+	cp build/ir_maps/*.png $(HANDOFF)/ 2>/dev/null || { echo "handoff: no IR maps, run make ir_map first"; exit 1; }
+	for level in rfe_shard rfe; do \
+	  cp -r build/signoff/$$level/activity $(HANDOFF)/$$level/virus_activity || \
+	    { echo "handoff: no activity of $$level, run its sign-off first"; exit 1; }; \
+	done
+	@echo "handoff: views in $(HANDOFF)"
+
+.PHONY: signoff handoff
