@@ -61,7 +61,15 @@ $(KIT_DIR)/%.lib: $(KIT)/lib/NLDM/%.lib.gz
 	@mkdir -p $(KIT_DIR)
 	gzip -dc $< > $@
 
-kit: $(filter $(KIT_DIR)/%,$(call corner_libs,SS) $(call corner_libs,TT) $(call corner_libs,FF))
+# SRAM views without power tables, for sign-off's power and IR (the
+# specification gives each SRAM's power)
+SRAM_POWER_VIEWS = $(foreach m,fakeregfile_64x64 fakeram_256x128 fakeram7_64x256 fakeram_256x64,$(KIT_DIR)/sram_power/$(m).lib)
+
+$(KIT_DIR)/sram_power/%.lib: $(KIT)/lib/NLDM/%.lib scripts/sram_power_view.py
+	@mkdir -p $(dir $@)
+	python3 scripts/sram_power_view.py $< $@
+
+kit: $(filter $(KIT_DIR)/%,$(call corner_libs,SS) $(call corner_libs,TT) $(call corner_libs,FF)) $(SRAM_POWER_VIEWS)
 
 # --------------------------------------------------------------------------
 # Levels

@@ -42,19 +42,25 @@ gds  = "build/rfe_shard/8_final.gds"
 lib  = { slow = "build/rfe_shard/9_abstract_SS.lib", typical = "build/rfe_shard/9_abstract_TT.lib", fast = "build/rfe_shard/9_abstract_FF.lib" }
 
 # memories
+# The kit's SRAM views come without their power tables, so that power and
+# IR count each SRAM at the specification's figure alone (power.macro_mw)
 [[macro]]
 name  = "fakeram7_64x256"
+lib   = { typical = "build/kit/sram_power/fakeram7_64x256.lib" }
 model = ["models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+lib   = { typical = "build/kit/sram_power/fakeram_256x64.lib" }
 
 [[macro]]
 name  = "fakeregfile_64x64"
+lib   = { typical = "build/kit/sram_power/fakeregfile_64x64.lib" }
 model = ["models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
+lib   = { typical = "build/kit/sram_power/fakeram_256x128.lib" }
 
 # scan
 [[inserted]]

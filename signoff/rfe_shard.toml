@@ -40,20 +40,26 @@ input_ns  = [0.0, 6.0]
 output_ns = [0.0, 6.0]
 
 # memories
+# The kit's SRAM views come without their power tables, so that power and
+# IR count each SRAM at the specification's figure alone (power.macro_mw)
 [[macro]]
 name  = "fakeregfile_64x64"
+lib   = { typical = "build/kit/sram_power/fakeregfile_64x64.lib" }
 model = ["models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
+lib   = { typical = "build/kit/sram_power/fakeram_256x128.lib" }
 
 # the top's memories, for the bench that tests the partition in place
 [[macro]]
 name  = "fakeram7_64x256"
+lib   = { typical = "build/kit/sram_power/fakeram7_64x256.lib" }
 model = ["models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+lib   = { typical = "build/kit/sram_power/fakeram_256x64.lib" }
 
 # scan
 [[inserted]]
