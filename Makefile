@@ -513,6 +513,7 @@ signoff:
 HANDOFF = build/handoff
 
 handoff:
+	$(MAKE) --no-print-directory LEVEL=rfe abstract
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rfe_shard $(HANDOFF)/rfe
 	cp build/rfe_shard/8_final.gds $(HANDOFF)/rfe_shard/rfe_shard.gds
@@ -522,6 +523,8 @@ handoff:
 	cp build/rfe_shard/8_final.spef $(HANDOFF)/rfe_shard/rfe_shard.spef
 	cp constraints/rfe_shard.func.sdc constraints/rfe_shard.shift.sdc $(HANDOFF)/rfe_shard/
 	cp build/rfe/8_final.gds $(HANDOFF)/rfe/rfe.gds
+	cp build/rfe/9_abstract.lef $(HANDOFF)/rfe/rfe.lef
+	for corner in SS TT FF; do cp build/rfe/9_abstract_$$corner.lib $(HANDOFF)/rfe/rfe_$$corner.lib; done
 	cp build/rfe/8_final.v $(HANDOFF)/rfe/rfe.v
 	cp build/rfe/8_final.spef $(HANDOFF)/rfe/rfe.spef
 	cp constraints/rfe.func.sdc constraints/rfe.shift.sdc $(HANDOFF)/rfe/
@@ -534,3 +537,10 @@ handoff:
 	@echo "handoff: views in $(HANDOFF)"
 
 .PHONY: signoff handoff
+
+# Small pictures of the routed levels for the run records
+pictures:
+	IMAGE_STAGE=8_final IMAGE_WIDTH=360 IMAGE_OUT=runs/img/$(LEVEL)_final.png $(OPENROAD) flow/image.tcl \
+	  > $(BUILD)/pictures.log 2>&1 || { tail -20 $(BUILD)/pictures.log; exit 1; }
+
+.PHONY: pictures

@@ -22,24 +22,31 @@ specification.
 Hand-off views
 ==============
 
-``make handoff`` builds the views below from the final layout and
-writes them to build/handoff/. Liberty and SPEF are given for the ASAP7
-corners SS, TT and FF.
+``make handoff`` gathers the views below from the final layouts and the
+last sign-off run into build/handoff/. Liberty is given for the ASAP7
+corners SS, TT and FF. The kit has one set of extraction rules, so one SPEF
+of each level serves every corner.
 
 =========================  ====================================  ==========================================
 View                       Files                                 Contents
 =========================  ====================================  ==========================================
-GDS                        rfe.gds                               full layout, partitions included
-LEF                        rfe.lef                               abstract with pins, obstructions and the
-                                                                 M9 supply pins
-Liberty                    rfe_SS.lib, rfe_TT.lib, rfe_FF.lib    timing model of the ports, one per corner
+GDS                        rfe.gds, rfe_shard.gds                full layout, partitions included, and the
+                                                                 partition alone
+LEF                        rfe.lef, rfe_shard.lef                abstracts with pins and obstructions
+Liberty                    rfe_SS.lib, rfe_TT.lib, rfe_FF.lib,   timing models of the ports, one per corner
+                           rfe_shard_CORNER.lib
 Netlist                    rfe.v, rfe_shard.v                    final netlists with scan chains
-SPEF                       rfe_CORNER.spef,                      extracted parasitics of each level
-                           rfe_shard_CORNER.spef
-SDC                        rfe.func.sdc, rfe.shift.sdc           constraints of the two modes
-Power                      bumps and grid description, virus     supply bump positions, grid layers and
-                           activity, IR maps                     pitches, activity and static drop
+SPEF                       rfe.spef, rfe_shard.spef              extracted parasitics of each level
+SDC                        rfe.func.sdc, rfe.shift.sdc,          constraints of the two modes at each level
+                           rfe_shard.func.sdc, rfe_shard.shift.sdc
+Power                      rfe.pdn.tcl, rfe_shard.pdn.tcl,       grid description, bump positions, the
+                           rfe.bumps.toml, virus_activity/,      activity of the power-virus run that the
+                           IR maps (PNG)                         power check simulated, and static drop
 =========================  ====================================  ==========================================
+
+The virus activity is remade by ``signoff run signoff/rfe.toml --only
+power`` (and the same for ``rfe_shard``), which simulates the bench's
+``+test=virus`` run on the final netlist.
 
 Each Liberty file is written in a session that loads only its own corner,
 so that no view carries the delays of the slow corner. It is written from
@@ -102,7 +109,8 @@ Supply, bumps and keep-out
 ==========================
 
 The block is fed by VDD and VSS bumps on M9. Each rail lies on a 50 um
-grid, and the VSS grid is offset from the VDD grid by 25 um in x and in y.
+grid, and the VSS grid is offset from the VDD grid by 25 um in x. The
+positions are listed in rfe.bumps.toml.
 No bump lies over the keep-out. The block uses M1 to M7 for signals and M7
 to M9 for its grid, and the chip must not route signals across it.
 

@@ -110,6 +110,11 @@ set min_clock_layer   M4
 set route_iterations  10
 set detail_route_iterations 20
 
+# With the overflow of this floorplan, repair_design and hold repair on
+# global-route parasitics each ran over 20 minutes on one thread without
+# finishing a pass, so the first pass routes without repair there
+set route_repair 0
+
 # --------------------------------------------------------------------------
 # Die size
 # --------------------------------------------------------------------------

@@ -30,6 +30,7 @@ set_global_routing_layer_adjustment $guide_layer 1.0
 global_route -congestion_iterations $route_iterations -allow_congestion -verbose \
   -congestion_report_file $build_dir/7_route.congestion.rpt
 report_congestion 7_route
+write_db $build_dir/7_route.global.odb
 
 # --------------------------------------------------------------------------
 # Repair on routed estimates
@@ -38,15 +39,20 @@ report_congestion 7_route
 estimate_parasitics -global_routing
 report_stage_timing 7_route.global
 
+# Repair on global-route parasitics is skipped where congestion leaves
+# them meaningless (route_repair 0), hold repair included
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
-# The platform bars every fractional-drive cell, the hold buffers (HB)
-# among them. Each of those gives several plain buffers' delay in one cell.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+if {![info exists route_repair] || $route_repair} {
+  repair_design
+  repair_timing -setup -repair_tns 100
+
+  # The platform bars every fractional-drive cell, the hold buffers (HB)
+  # among them. Each of those gives several plain buffers' delay in one cell.
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+}
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/7_route.incremental.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/7_route.incremental.rpt
 estimate_parasitics -global_routing
 report_stage_timing 7_route.repaired
 
