@@ -355,8 +355,8 @@ flat_timing_test:
 	@echo "flat_timing_test: failing path, missing SPEF, bare nets and stub partition rejected"
 
 # Share of the whole block: the top's cells and those of every partition copy
-SLVT_TOP       ?= build/rfe/5_place.v
-SLVT_PARTITION ?= build/rfe_shard/5_place.v
+SLVT_TOP       ?= build/rfe/8_final.v
+SLVT_PARTITION ?= build/rfe_shard/8_final.v
 
 slvt_share:
 	python3 scripts/slvt_share.py $(SLVT_TOP) --partition rfe_shard=$(SLVT_PARTITION)

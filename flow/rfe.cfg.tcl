@@ -105,10 +105,12 @@ set hold_margin 10
 set route_adjustment  0.25
 set min_clock_layer   M4
 
-# Each rip-up round of the global router takes about a minute here, and
-# detailed routing stops after 20 rounds with what it has left
+# Each rip-up round of the global router takes about a minute here. With
+# the overflow of this floorplan the detailed router's first round took 13
+# minutes and left 29,854 violations, so the first pass stops after three
+# rounds with what is left.
 set route_iterations  10
-set detail_route_iterations 20
+set detail_route_iterations 3
 
 # With the overflow of this floorplan, repair_design and hold repair on
 # global-route parasitics each ran over 20 minutes on one thread without
