@@ -9,7 +9,10 @@ Run table
 
 Every run that decided something is listed below, failed ones too. Slack
 is at the SS corner with the flow's constraints (derates, uncertainty and
-scan in, ideal clocks, placement parasitics). Hold is not judged before the
+scan in, ideal clocks, placement parasitics) up to placement, with
+propagated clocks after the clock tree, on global-route parasitics for
+R09b, and from sign-off's own extraction for rows marked sign-off, where
+hold is the worst of every mode and corner. Hold is not judged before the
 clock tree, and DRC not before detailed routing, so those columns read
 "not run", and n.r. marks a figure not recorded. Overflow is from a global route probe after placement. Area is
 standard cells plus macros, in um2. A record of each run follows the table. A commit marked "<" is the
@@ -23,7 +26,16 @@ R02    2104fc1     rfe_shard  placement   -3.5     -11.4     not run  0         
 R03    <583066b    rfe        placement   -39.9    -229.3    not run  n.r.      not run  9,699     r03_top_place.rst (first full top)
 R04    <583066b    rfe        placement   -80.2    -679.9    not run  79,393    not run  n.r.      r03_top_place.rst (newer top RTL)
 R05    effae07     rfe        placement   -2.4     -28.3     not run  4,144     not run  9,642     r03_top_place.rst (RTL paths, M7 probe)
+R07a   <edc519a    rfe_shard  clock tree  n.r.     n.r.      -121.5   n/a       not run  n.r.      r07_partition_cts.rst (SRAMs on leaves, stopped)
+R07b   <edc519a    rfe_shard  clock tree  -4.2     n.r.      14.6     n/a       not run  n.r.      r07_partition_cts.rst (SRAMs joined early)
+R07c   edc519a     rfe_shard  clock tree  -0.6     -0.6      -8.1     n/a       not run  n.r.      r07_partition_cts.rst (HB hold cells)
+R08    d22e14b     rfe_shard  sign-off    -7.8     -7.8      -2.7     0         0        7,549     r08_partition_signoff.rst
+R09a   <fd3014f    rfe        clock tree  -7.0     -7.0      -32.2    not done  not run  n.r.      r09_top_first_pass.rst (trial views)
+R09b   fd3014f     rfe        global rt.  -377.9   -89,224   -228.3   2,827     not run  n.r.      r09_top_first_pass.rst (final views)
+{R10_ROW}
 =====  ==========  =========  ==========  =======  ========  =======  ========  =======  ========  ========================================
 
 Verification runs that decided something are recorded beside these:
-r06_mutants.rst lists the mutant survivors at both levels.
+r06_mutants.rst lists the mutant survivors at both levels. The main
+figures of the last full sign-off run of each level are kept in
+signoff.csv, which sign-off's record check compares against.

@@ -65,3 +65,8 @@ synthesis count), cell area 5,208 um2, utilization 64.7%, wire length
 clock skew 110 ps, clock pin slew 26 ps. Power and IR ran at signoff's
 default corner, typical (0.70 V); the drop is the percentage of that supply.
 Not checked here: flat timing with the top, which needs the routed top.
+
+A second complete run at commit 7bb062c, on the same layout with the SRAM
+views without power tables, gave SIGNOFF OPEN: 24 checks pass, and slack,
+clocks and rtl are open on the pending list with the figures above. Its
+main figures are recorded in signoff.csv.

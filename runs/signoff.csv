@@ -12,7 +12,7 @@ rfe_shard,excepted_endpoints,0
 rfe_shard,exceptions,3
 rfe_shard,hold_slack_ns,-0.002664
 rfe_shard,period_ns,0.94117
-rfe_shard,power_mw,49.7054
+rfe_shard,power_mw,23.3186
 rfe_shard,setup_slack_ns,-0.007814
 rfe_shard,synth_cells,25119
 rfe_shard,timed_endpoints,33481
