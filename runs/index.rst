@@ -32,7 +32,7 @@ R07c   edc519a     rfe_shard  clock tree  -0.6     -0.6      -8.1     n/a       
 R08    d22e14b     rfe_shard  sign-off    -7.8     -7.8      -2.7     0         0        7,549     r08_partition_signoff.rst
 R09a   <fd3014f    rfe        clock tree  -7.0     -7.0      -32.2    not done  not run  n.r.      r09_top_first_pass.rst (trial views)
 R09b   fd3014f     rfe        global rt.  -377.9   -89,224   -228.3   2,827     not run  n.r.      r09_top_first_pass.rst (final views)
-{R10_ROW}
+R10    7bb062c     rfe        sign-off    -411.9   -102,000  -202.1   2,827     1,339    10,016    r10_top_signoff.rst (no repair, 3 router rounds)
 =====  ==========  =========  ==========  =======  ========  =======  ========  =======  ========  ========================================
 
 Verification runs that decided something are recorded beside these:

@@ -29,21 +29,28 @@ Sign-off results, by class:
 =============  ==========================================================
 Check          Result
 =============  ==========================================================
-passed         lock, design, bench, coverage, gatesim, size, equiv,
-               structure, crossings, placement, macros, grid, power,
-               corners, parasitics, sdc, constrained, exceptions
+passed         lock, design, bench, coverage, mutants, gatesim, size,
+               equiv, structure, crossings, placement, macros, grid,
+               power, corners, parasitics, sdc, constrained, exceptions,
+               goals
 slack          setup -412 ps (1,307 endpoints) func SS; hold -202 ps func
                FF (partition rs_index into the merge), -158 ps shift FF
 electrical     694 pins over the 320 ps slew limit at SS, one over the
                capacitance limit
 clocks         port-register skew 79 ps against 47 ps
-routing        3,284 router markers (cut spacing, end-of-line), 66 LVS
+routing        3,372 router markers (cut spacing, end-of-line), 66 LVS
                shorts, VDD to VSS among them
+drc            1,339 deck markers in 12 rules (M4 spacing and bends
+               most), where routing left violations
 rtl            247 RTL registers without a partner in the netlist
 ir             VDD 2.37%, VSS 5.82% against 1.6%
+levels         open, since the partition's own run is OPEN
 =============  ==========================================================
 
-{DRC_MUTANTS}
+The verdict is SIGNOFF FAIL with 20 checks passing. Power at the virus
+window is 131.9 mW for the block at the typical corner, the four
+partitions included. The run took 26 minutes at ``-j 8``, of which drc took
+about 5. Its main figures are recorded in signoff.csv.
 
 The own checks on this layout: the scan shift simulation passes all 50
 chains on the final netlists; the SLVT share is 5.3% (9,262 of 173,525

@@ -1,4 +1,25 @@
 name,figure,value
+rfe,bench_cycles,34510
+rfe,bench_dense_cycles,16371
+rfe,bench_mac_lanes,8
+rfe,bench_query_interval_cycles,16453
+rfe,bench_virus_end_ns,16655.2
+rfe,bench_virus_start_ns,15733
+rfe,cell_area_um2,6201.18
+rfe,core_area_um2,67201.6
+rfe,dense_phase_cycles,130968
+rfe,die_area_um2,69524.6
+rfe,excepted_endpoints,170
+rfe,exceptions,13
+rfe,hold_slack_ns,-0.202137
+rfe,max_delays_ns,0.94117
+rfe,period_ns,0.94117
+rfe,power_mw,131.918
+rfe,query_interval_ratio,1.00421
+rfe,setup_slack_ns,-0.411858
+rfe,synth_cells,36964
+rfe,timed_endpoints,31775
+rfe,wire_length_um,609035
 rfe_shard,bench_cycles,34510
 rfe_shard,bench_dense_cycles,16371
 rfe_shard,bench_mac_lanes,8

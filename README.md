@@ -30,10 +30,11 @@ ps, port-register skew, and the rtl check's pairing of register names).
 The top is routed in a first pass meant to show every class of violation
 (run R10): global routing leaves 2,827 overflow markers, so the pass
 routes without repair on those estimates and stops detailed routing after
-three rounds with 3,284 markers. Its sign-off passes 18 checks (bench,
-gatesim, coverage, equiv, crossings, power and the constraint checks among
-them) and fails slack, electrical, clocks, routing, lvs, rtl and ir, each
-listed in `signoff/pending`.
+three rounds with 3,284 markers. Its sign-off gives SIGNOFF FAIL: 20
+checks pass (bench, gatesim, coverage, mutants, equiv, crossings, power and
+the constraint checks among them), and slack, electrical, clocks, routing,
+drc, lvs, rtl and ir fail, each listed with its figure and cause in
+`signoff/pending`.
 
 RTL freeze is declared at commit f208bbf, the last change to `rtl/` and
 `models/`. An RTL change from here on needs a reason from a report, a
