@@ -11,7 +11,11 @@ The top was routed from the R09b global route without repair on the
 congested estimates and with three detailed-routing rounds (``route_repair
 0``, ``detail_route_iterations 3``, commit 7bb062c), then extracted, streamed
 with the partitions' GDS and run through ``signoff run signoff/rfe.toml``
-complete. The purpose of this pass is to show every class of violation, so
+complete. The routing ran in two steps of a scratch folder while the
+settings were found: global routing with the committed route stage, then
+detailed routing from its saved database, with the same commands and the
+three rounds that the committed settings now give. The result was taken
+into build/rfe and the final stage run from it by make. The purpose of this pass is to show every class of violation, so
 its figures are far from closure::
 
   [INFO DRT-0199]   Number of violations = 29854.    (round 0, 13 minutes)
