@@ -89,7 +89,7 @@ The table compares the requirements' targets with what has been measured.
 | APB and scan clocks | 100 MHz each, asynchronous | partition shift setup +1.8 ns at SS; APB at the top is within the core misses above | sign-off |
 | Port budgets | posting 470 ps, embedding 425 ps, results 375 ps, APB 5 ns | in the SDC through at_mean_arrival; partition port skew 64 ps against 47 ps | sign-off clocks |
 | SLVT share | at most 32% of instances | 5.3% of the block (9,262 of 173,525 standard cells, every partition copy counted), final netlists | `make slvt_share` |
-| Utilization at the start | 53% | 52.9% partition, 47.0% top at the floorplan (the strip is at its least height); 64.7% partition after routing | `make check_layout` |
+| Utilization at the start | 53% | 52.9% partition, 46.4% top at the floorplan (the strip is at its least height); 64.7% partition after routing | `make check_layout` |
 | Channels | at most 12 um | 12.024 um, a miss | floorplan check |
 | Layers | partition M1-M6, top M1-M7, M8/M9 power | partition passes on the routed layout; top passes (no signal above M7, M8 and M9 supply only) | `make check_layout` |
 | Scan chains | at most 800 flops | 646 partition, 621 top; shift simulation passes all 10 partition chains on the final netlist, and all 50 chains of the top with its four partitions | `make scan_sim` |
@@ -123,7 +123,7 @@ Stages are `1_synth`, `2_floorplan`, `3_pdn`, `4_scan`, `5_place`,
 content of its inputs changes, not their dates. `THREADS` (default 4) pins
 the thread count and is part of each stage's inputs, since runs repeat
 exactly only at a fixed count. `build/` may be a link to a cache folder.
-`make ci` took 12 minutes on a clean checkout of commit 7bb062c at
+`make ci` took 10 to 12 minutes on clean checkouts of commits 7bb062c and a759777 at
 `THREADS=8`.
 
 ## Tools
