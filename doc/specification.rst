@@ -232,7 +232,10 @@ the block when their doc IDs differ in bits ``[3:0]``.
 
 The platform provides typical-only Liberty views of these macros. Timing on
 them carries a 10% derate on the macro delays, and every figure that rests
-on them is an estimate. The platform has no simulation model with the
+on them is an estimate. The views also carry power tables of their own,
+about 5 mW for each bank at the virus activity. Power and IR count each
+SRAM at the figure in the table above alone, so sign-off reads a run-time
+copy of each view without its power tables. The platform has no simulation model with the
 macro's ports for fakeregfile_64x64 and none at all for fakeram7_64x256, so
 the project keeps its own models of both in models/. The platform models of
 fakeram_256x128 and fakeram_256x64 OR a write into the old word. The RTL
@@ -277,6 +280,18 @@ when ``scan_mode`` is 1. There is one at the top's core root, one at its
 APB root and one at the root of each partition. Every clock gate is an
 ICGx1_ASAP7_75t_R cell behind the wrapper ``rfe_icg``, whose test enable is
 ``scan_en``, so gated registers shift and are timed in the shift mode.
+
+The clock trees are built for the SS corner from BUFx4, BUFx8 and BUFx12
+cells, with wires estimated on M5. The SRAM clock pins are not left to the
+tree builder, which would give them a tree of their own: each joins the
+buffer of its own register tree, within 30 um of the pin, whose arrival lies
+nearest 40 ps ahead of the mean register arrival. An early SRAM clock eases
+hold at the SRAM inputs and setup from its outputs. At the top the APB tree
+is two levels deep and the core tree ten, and both carry scan_clk in the
+shift mode, so the APB root takes a chain of BUFx4 cells that brings its
+mean arrival to the core tree's. The partitions' clock pins are sinks of
+the top's ``clk`` net ahead of the core clock mux. Hold is repaired at the
+FF corner in both modes.
 
 ``rst_n`` and ``presetn`` each pass a two-register synchronizer
 (``rfe_reset_sync``) on their own root clock, and its output is forced
