@@ -113,8 +113,11 @@ been run yet.
      - serious
      - The shift mode holds only ``scan_mode`` at 1 and leaves ``scan_en``
        free with an input delay on scan_clk.
-     - * ``signoff run`` in the shift mode at both levels (open)
-       * scan shift simulation (open)
+     - * ``signoff run`` in the shift mode at both levels (runs R08 and
+         R10: partition hold -2.7 ps on one scan input, top hold misses
+         open)
+       * scan shift simulation (``make scan_sim``: all 60 chains pass on
+         the final netlists)
    * - 8
      - Two query buffers at the west end of the strip leave only M6 over
        their 46.8 um and a band of 7 to 11 um below them, about 730 to 850
@@ -125,7 +128,9 @@ been run yet.
        tall. The partitions are made taller than wide (about 95 x 120 um)
        to keep the top at 53%.
      - * global route probe of the placed top: no overflow at the strip's
-         west end (run R05; 4,144 elsewhere, open)
+         west end (run R05; 4,144 elsewhere)
+       * global route of the top (run R09b): 2,827 overflow markers around
+         the query buffers and along the vertical channel (open)
        * floorplan check in CI (``make check``)
    * - 9
      - A frame of 2 KB on one embedding stream is 128 beats, so a query
@@ -170,7 +175,8 @@ been run yet.
        straps, at positions that match in all four placements.
      - * floorplan check (supply pins on M6 only, placed symmetric about
          the partition's centre line by flow/rfe_shard.pdn.tcl)
-       * IR analysis at both levels (open)
+       * IR analysis at both levels (runs R08 and R10: partition 0.71%
+         from its pins; top 2.37% VDD and 5.82% VSS, open)
    * - 13
      - At 13 lanes a candidate takes 10 cycles and the dense phase 10,240
        cycles, and 10,240 x 13 = 133,120 exceeds the 131,072 that the goal
