@@ -64,6 +64,11 @@ fails with setup -530 ps at SS and hold -204 ps at FF; the hot-spot scan
 fails on VSS, 39.7 mV (6.3%) in the window at (0, 324) um, with 6,176
 windows over 2.4%.
 
+Power and IR ran at sign-off's typical corner (0.70 V). Run alone at SS
+(0.63 V) with ``power.corner = "SS"`` in a scratch copy of each
+configuration, they gave 21.0 mW and 0.72% for the partition, and 2.54% on
+VDD and 6.15% on VSS for the top.
+
 The VSS drop is worst along the north edge of the strip: the VSS M9 straps
 end at y = 323.6 um, so the bump row at y = 325 um has no strap under it
 and the strip's VSS is fed from 25 um further south, through an M8 and M7

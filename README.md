@@ -70,7 +70,10 @@ What is open, each with its figure in `signoff/pending`:
 - Flat timing across both levels fails with the top (setup -530 ps, hold
   -204 ps). The top's rtl check finds 247 RTL registers without a partner
   in the netlist; equiv and gatesim pass.
-- Power and IR ran at sign-off's typical corner, not at SS.
+- Power and IR ran at sign-off's typical corner in the full runs. A run of
+  power and ir alone at SS gives nearly the same percentages (partition
+  0.72%, top 2.54% VDD and 6.15% VSS); the configurations do not set the
+  corner yet.
 - Top size: 36,971 instances at synthesis against the plan's 15,000 (size
   bar 45,000); the block has 173,525 standard cells after routing against
   about 119,000 planned, of which about 16,000 are the partitions' hold
@@ -98,7 +101,7 @@ The table compares the requirements' targets with what has been measured.
 | Query interval | within 2% of the dense phase | 16,453 cycles (1.0042) | bench test=workload |
 | Posting latency | at most 9 cycles | 7 cycles | `tests/latency_tb.sv` |
 | MAC lanes | 8 to 16 (8 or 16 divide 128) | 8, nearest to 26,000 instances | R01 |
-| Static IR at 1.25 x virus power | 3% per rail (0.8% partition, 1.6% top at virus power) | partition 0.71% at virus power (4.98 mV at 0.70 V); top VDD 2.37% and VSS 5.82% against 1.6% (R10) | sign-off ir |
+| Static IR at 1.25 x virus power | 3% per rail (0.8% partition, 1.6% top at virus power) | at sign-off's typical corner: partition 0.71% (4.98 mV of 0.70 V), top VDD 2.37% and VSS 5.82% against 1.6% (R10); at SS (0.63 V, power and ir alone with power.corner = "SS"): partition 0.72%, top 2.54% and 6.15% | sign-off ir |
 | Hot spots at virus power | 2.4% per 10 x 10 um window | fails: VSS 39.7 mV (6.3%) in the worst window at the strip's north edge; VDD windows 2.0% | `make hotspot` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20, partition 26 of 30 and 18 of 20 | CI, R06 |
