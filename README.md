@@ -68,8 +68,11 @@ What is open, each with its figure in `signoff/pending`:
   of the north row of VSS bumps, so the strip is fed from 25 um further
   south; the hot-spot scan fails there (VSS 6.3% in the worst window).
 - Flat timing across both levels fails with the top (setup -530 ps, hold
-  -204 ps). The top's rtl check finds 247 RTL registers without a partner
-  in the netlist; equiv and gatesim pass.
+  -204 ps).
+- The top's rtl check fails because synthesis recodes the APB state
+  machine to one-hot under the same register names. With `-nofsm` the
+  check pairs every register (run on a scratch netlist); equiv and gatesim
+  pass.
 - Power and IR ran at sign-off's typical corner in the full runs. A run of
   power and ir alone at SS gives nearly the same percentages (partition
   0.72%, top 2.54% VDD and 6.15% VSS); the configurations do not set the
