@@ -260,12 +260,15 @@ Supply and power
 ================
 
 The block is fed by VDD and VSS bumps on M9. Each rail lies on its own
-50 um lattice, and the VSS lattice is offset from the VDD lattice by 25 um
-in x and in y. The points are listed in rfe.bumps.toml in the block's
-coordinates, so the block must be placed where the chip's bumps meet them.
-Sign-off feeds the block at exactly these points. The list now in the
-repository predates the offset in y (Banister-RFE power grid, section
-Bumps) and is rewritten by the next pdn stage of the top.
+50 um lattice, and the VDD lattice is offset from the VSS lattice by 25 um
+in x and in y (Banister-RFE power grid, section Bumps). Each bump is taken
+as a pad 16 um across on the Pad layer, joined by V9 to the M9 straps of
+its own rail only. The block's layout ends at M9: the pads and their V9
+cuts are the chip's to draw, and the package must confirm the pad size,
+because a smaller pad raises the block's drop (Banister-RFE power grid,
+section Grid repair at the strip's west end). Sign-off feeds a bump at the
+15 points where its pad lies over the M9 straps of its rail, and
+rfe.bumps.toml lists those points in the block's coordinates.
 
 The block's power on the virus run is listed below. The four partition
 copies are included in the top's figure.

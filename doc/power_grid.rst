@@ -96,8 +96,8 @@ Straps and rails
 The top's supply layers are listed below, with offsets from the core's
 lower-left corner to the centre of the first VDD strap as before. The core
 margin is 2.16 um on each side. The partition views obstruct M1 to M6 over
-their cores, so the top's M5 and M6 straps lie only in the north strip and
-the channels, and the partitions are crossed by M7 to M9 alone.
+their whole outline, so the top's M5 and M6 straps lie only in the north
+strip and the channels, and the partitions are crossed by M7 to M9 alone.
 
 =====  ==========  ===========  =====  =======  =====  =====================================
 Layer  Direction   Use          Width  Spacing  Pitch  Offset
@@ -108,15 +108,22 @@ M5     vertical    straps       0.120  0.072    5.4    0.3
 M6     horizontal  straps       0.288  0.096    5.4    0.5
 M7     vertical    straps       0.544  4.856    10.8   west R0 partition's centre line,
                                                        modulo 10.8
-M8     horizontal  power only   1.6    3.8      10.8   2.0
-M9     vertical    power only   1.6    23.4     50     25 um from the die's west edge
+M8     horizontal  power only   1.7    1.0      5.4    2.0
+M9     vertical    power only   1.7    1.078    5.556  first VDD bump column, modulo 5.556
 =====  ==========  ===========  =====  =======  =====  =====================================
 
 The M7 straps put VDD on each partition's centre line and VSS half a pitch
 away, where the patches are. The partitions repeat every nine strap pitches
 (85.224 um and an 11.976 um channel make 97.2 um), so the same strap grid
-serves all four copies. The M9 straps lie under the bump columns, VDD at
-x = 25 um and every 50 um from it and VSS 25 um east of each.
+serves all four copies. M8 and M9 carry no signals, so they are as dense
+as the deck allows: straps at most 2 um wide with 1 um between them. The M9
+pitch is a ninth of the bump pitch (50 / 9 = 5.556 um). The bump columns
+of the two rails lie 25 um, four and a half strap pitches, apart, so a
+strap of each rail runs under the centre of every bump of that rail, and
+two more of the same rail under its pad. The M9 straps of run R15 were single 1.6 um
+straps under each bump column, 50 um apart for each rail, and M9 alone
+then gave about a third of the top's drop (section Grid repair at the
+strip's west end).
 
 Vias
 ----
@@ -143,25 +150,41 @@ FIFO) are joined from M5 to their M4 supply bars, as in the partition.
 Bumps
 -----
 
-The bumps lie on the lattice given below, on M9. A point is kept when it
-lies inside the core (x and y less than the die size minus the 2.16 um
-margin) and outside the keep-out.
+Each rail's bumps lie on a 50 um lattice on M9, and the VDD lattice is
+offset from the VSS lattice by 25 um in x and in y, so that the two
+together form a checkerboard with 35.4 um between neighbours. The
+checkerboard is centred on the die, and a bump is kept where its whole pad
+lies inside the core and outside the keep-out. VSS takes the points
+nearest the die's edges, because its drop was the larger in every trial of
+run R16. The lattice of the present die (186.786 x 376.380 um) is given
+below.
 
-====  =======  =======  =======  =====
-Net   First x  First y  Pitch    Layer
-====  =======  =======  =======  =====
-VDD   25 um    25 um    50 um    M9
-VSS   50 um    50 um    50 um    M9
-====  =======  =======  =======  =====
+====  =======  ========  ========  ====  =======  =====
+Net   First x  First y   Pitch     Rows  Columns  Bumps
+====  =======  ========  ========  ====  =======  =====
+VSS   18.393   13.190    50        8     4        31
+VDD   43.393   38.190    50        7     3        21
+====  =======  ========  ========  ====  =======  =====
 
-Each rail thus has its own 50 um lattice, and the VSS lattice is offset
-from the VDD lattice by 25 um in x and in y. The pdn stage of the top
-writes every lattice point to signoff/rfe.bumps.toml, which sign-off reads
-as the feed points of its IR analysis. The stage also reports any point
-that has no M9 strap of its net beneath it, and the layout check (``make LEVEL=rfe
-check_layout``) fails on such a point and on any list that differs from the
-lattice. The list now committed was written by the pdn stage for the die
-of run R15 (186.786 x 376.380 um) and holds 28 VDD and 21 VSS points.
+One VSS point of the lattice, at (168.393, 363.190), falls on the
+keep-out and is left out. The bump pad is taken as 16 um across, on the
+Pad layer above M9 and joined by V9 to the M9 straps of its own rail only.
+The package drawing that fixes the pad is not available to this project,
+and the pads and their V9 cuts are not drawn in the block's layout, so
+chip integration must confirm the size and draw them (Banister-RFE
+integration notes, section Supply and power). Sign-off feeds each bump at
+the points where its pad lies over the M9 straps of its rail: three
+straps, each at five heights 3.575 um apart, so 15 feed points a bump. The
+pdn stage writes them to signoff/rfe.bumps.toml and reports any bump with
+no strap of its rail beneath it. The layout check (``make LEVEL=rfe
+check_layout``) fails on a bump of the lattice without a feed point, on a
+feed point off every pad of its rail, on one over the keep-out and on one
+that lies on no M9 strap of its rail.
+
+The first pass put VDD first, at 25 um from the die's origin, and fed each
+bump at its centre alone. On the die of run R15 that left the strip's west
+edge 50 um from the nearest VSS column and its northwest corner 51 um from
+the nearest VDD row.
 
 Keep-out
 --------
@@ -258,5 +281,49 @@ northwest corner (4.9, 371.8 and 4.9, 342.4 um), where the taller strip's
 dense west end stands furthest from the bumps. The top drops only 4.2 to
 5.0 mV (VDD) and 8.3 to 9.6 mV (VSS) at the partition pins. Summed at 1.25
 times, VDD reaches 37.78 mV (6.00%) and VSS 43.12 mV (6.84%) against 18.90
-mV, and the hot-spot scan fails at the same corner. Added straps at the
-strip's west end are the next grid change.
+mV, and the hot-spot scan fails at the same corner.
+
+Grid repair at the strip's west end
+-----------------------------------
+
+The drop of run R15 was traced by trials on the routed top of its trial
+P7 (run R16). For each trial the pdn stage's grid was rebuilt on that
+database with M8 and M9 changed, which carry no signals, and both rails
+were solved by OpenROAD's analyze_power_grid with the instance powers and
+layer resistances of the P7 sign-off run. The figures are therefore the
+same analysis on a changed grid, not sign-off results. Each step is listed
+below, worst point of the top at virus power, as a share of 0.63 V.
+
+=====  =================  =====================  ==================  =========  =====  =====
+Trial  M8                 M9 straps              Bump lattice        Feed       VDD    VSS
+=====  =================  =====================  ==================  =========  =====  =====
+v0     1.6 um, 10.8 um    1.6 um, one a column   offset 25, 25 um    centre     4.18%  5.05%
+v1     1.6 um, 10.8 um    1.9 um, 10 um a rail   offset 25, 25 um    centre     3.23%  4.06%
+v2     1.7 um, 5.4 um     1.9 um, 10 um a rail   offset 25, 25 um    centre     2.88%  2.97%
+v2p    1.7 um, 5.4 um     1.9 um, 10 um a rail   offset 25, 25 um    16 um pad  1.83%  2.18%
+v3     1.7 um, 5.4 um     1.7 um, 5.556 um       offset 25, 25 um    centre     2.01%  2.47%
+v3p    1.7 um, 5.4 um     1.7 um, 5.556 um       offset 25, 25 um    16 um pad  1.40%  1.91%
+v4p    1.7 um, 5.4 um     1.7 um, 5.556 um       centred, 25, 25     16 um pad  0.95%  1.79%
+v6p    1.7 um, 5.4 um     1.7 um, 5.556 um       rows alternate,     16 um pad  0.96%  1.41%
+                                                 4.6 um west
+v7     1.7 um, 5.4 um     1.7 um, 5.556 um       rows alternate,     centre     1.40%  1.92%
+                                                 centred
+v7p    1.7 um, 5.4 um     1.7 um, 5.556 um       rows alternate,     16 um pad  0.95%  1.40%
+                                                 centred
+v8p    1.7 um, 5.4 um     1.7 um, 5.556 um       centred, 25, 25,    16 um pad  1.49%  1.40%
+                                                 VSS first
+=====  =================  =====================  ==================  =========  =====  =====
+
+Trial v0 repeats the sign-off figures of P7 exactly. The M9 straps and the
+feed at a single point took most of the drop: one 1.6 um strap carries a
+bump's current along 0.25 ohm a um, and the current crowds into the strap
+at the bump. Denser M9, then denser and wider M8, then feeding the whole
+pad brought the top within 1.6% on VDD, while VSS still missed at the
+strip's west edge, 37 to 50 um from the nearest VSS column. Rows of the
+two rails alternating every 25 um (v7p) met 1.6% on both rails, but put
+bumps of opposite rails 25 um apart. The checkerboard of the plan, with
+VSS on the points nearest the edges (v8p), also meets 1.6% on both and
+keeps 35.4 um between bumps, so it is the grid of the flow from run R16
+on. Its VDD margin is small (1.49% against 1.6%). The hot spots of R15 lay
+at the same corner, and the worst point of every trial stayed there.
+

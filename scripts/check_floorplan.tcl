@@ -277,39 +277,55 @@ if {[info exists keepout_size]} {
     }
   }
   close $handle
-  # Each rail holds exactly the points of its lattice
+  # Every bump of each rail's lattice is fed, and every feed point lies on
+  # the pad of a bump of its own rail
+  global bump_pad
   set die [[block] getDieArea]
   set lattice [bump_lattice [expr {[$die dx] / 1000.0}] [expr {[$die dy] / 1000.0}] \
     [expr {([[[block] getCoreArea] xMin] - [$die xMin]) / 1000.0}]]
+  set half [expr {$bump_pad / 2 + 0.001}]
   set missing {}
   set extra {}
   foreach net {VDD VSS} {
-    set wanted {}
-    set listed {}
+    set fed 0
+    set wanted 0
     foreach {point_net x y} $lattice {
-      if {$point_net eq $net} {
-        lappend wanted [format "%.3f,%.3f" $x $y]
+      if {$point_net ne $net} {
+        continue
+      }
+      incr wanted
+      set found 0
+      foreach {feed_net fx fy} $bump_list {
+        if {$feed_net eq $net && abs($fx - $x) <= $half && abs($fy - $y) <= $half} {
+          set found 1
+          break
+        }
+      }
+      if {$found} {
+        incr fed
+      } else {
+        lappend missing "$net $x,$y"
       }
     }
-    foreach {point_net x y} $bump_list {
-      if {$point_net eq $net} {
-        lappend listed [format "%.3f,%.3f" $x $y]
+    foreach {feed_net fx fy} $bump_list {
+      if {$feed_net ne $net} {
+        continue
+      }
+      set on_pad 0
+      foreach {point_net x y} $lattice {
+        if {$point_net eq $net && abs($fx - $x) <= $half && abs($fy - $y) <= $half} {
+          set on_pad 1
+          break
+        }
+      }
+      if {!$on_pad} {
+        lappend extra "$net $fx,$fy"
       }
     }
-    set counts($net) "[llength $listed] of [llength $wanted]"
-    foreach point $wanted {
-      if {$point ni $listed} {
-        lappend missing "$net $point"
-      }
-    }
-    foreach point $listed {
-      if {$point ni $wanted} {
-        lappend extra "$net $point"
-      }
-    }
+    set counts($net) "$fed of $wanted"
   }
   verdict bumps [expr {$bumps > 0 && ![llength $inside] && ![llength $missing] && ![llength $extra]}] \
-    "$bumps bumps in $bumps_file (VDD $counts(VDD), VSS $counts(VSS) of the lattice), [llength $inside] over the keep-out $inside, missing [lrange $missing 0 4], off the lattice [lrange $extra 0 4]"
+    "$bumps feed points in $bumps_file (VDD bumps fed $counts(VDD), VSS $counts(VSS)), [llength $inside] over the keep-out $inside, bumps not fed [lrange $missing 0 4], points off every pad [lrange $extra 0 4]"
 }
 
 # --------------------------------------------------------------------------
@@ -413,7 +429,7 @@ if {$layout} {
     verdict keepout_wires [expr {![llength $crossing]}] \
       "[llength $crossing] signal nets or pins inside the keep-out [lrange $crossing 0 4]"
 
-    # Sign-off rejects a bump that lies on no strap of its net
+    # Sign-off rejects a feed point that lies on no strap of its net
     set m9 [$tech findLayer M9]
     set off {}
     foreach {net x y} $bump_list {
@@ -435,7 +451,7 @@ if {$layout} {
         lappend off "$net $x,$y"
       }
     }
-    verdict bump_straps [expr {![llength $off]}] "[llength $off] bumps on no M9 strap of their net [lrange $off 0 4]"
+    verdict bump_straps [expr {![llength $off]}] "[llength $off] feed points on no M9 strap of their net [lrange $off 0 4]"
   }
 
   # Channels: from each partition to the nearest one east and north of it,
