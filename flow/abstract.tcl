@@ -37,17 +37,66 @@ if {$source eq "5_place"} {
   read_spef $build_dir/8_final.spef
 }
 
+# Outline less a set of boxes, as rectangles: the outline is cut into
+# vertical slabs at every box edge, and each slab keeps the spans between
+# the boxes that cross it
+proc outline_less_holes {die holes} {
+  set xs [list [$die xMin] [$die xMax]]
+  foreach hole $holes {
+    lappend xs [lindex $hole 0] [lindex $hole 2]
+  }
+  set xs [lsort -integer -unique $xs]
+  set rects {}
+  foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
+    set spans {}
+    foreach hole $holes {
+      lassign $hole hx0 hy0 hx1 hy1
+      if {$hx0 <= $x0 && $hx1 >= $x1} {
+        lappend spans [list $hy0 $hy1]
+      }
+    }
+    set y [$die yMin]
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span y0 y1
+      if {$y0 > $y} {
+        lappend rects [list $x0 $y $x1 $y0]
+      }
+      set y [expr {max($y, $y1)}]
+    }
+    if {$y < [$die yMax]} {
+      lappend rects [list $x0 $y $x1 [$die yMax]]
+    }
+  }
+  return $rects
+}
+
 write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/9_abstract_$corner.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/9_abstract.lef
 
-  # Unrouted, the block occupies only implant layers, while M1 to M6 are its
-  # own: obstruct them over the core, which leaves the signal pins in the
-  # north margin free and the M6 supply patches under the obstruction, as
-  # the kit's SRAMs have their supply bars
-  set core [[block] getCoreArea]
-  set rect [format "RECT  %.3f %.3f %.3f %.3f ;" [expr {[$core xMin] / 1000.0}] [expr {[$core yMin] / 1000.0}] \
-    [expr {[$core xMax] / 1000.0}] [expr {[$core yMax] / 1000.0}]]
+  # Every signal layer is obstructed over the whole outline, so the top
+  # never routes in the partition's margin over its own pin wires. The
+  # obstruction leaves two pitches of the pin layer free around each signal
+  # pin for access from outside: the router spaces a wire 72 nm from a wide
+  # obstruction on M5, and one pitch is 48 nm. The M6 supply patches stay
+  # under it, as the kit's SRAMs have their supply bars.
+  set die [[block] getDieArea]
+  set cutouts [dict create]
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set pitch [expr {2 * [$layer getPitch]}]
+        dict lappend cutouts [$layer getName] [list [expr {max([$box xMin] - $pitch, [$die xMin])}] \
+          [expr {max([$box yMin] - $pitch, [$die yMin])}] [expr {min([$box xMax] + $pitch, [$die xMax])}] \
+          [expr {min([$box yMax] + $pitch, [$die yMax])}]]
+      }
+    }
+  }
+
   set handle [open $build_dir/9_abstract.lef]
   set lef [read $handle]
   close $handle
@@ -56,12 +105,17 @@ if {$corner eq "SS"} {
     if {[$layer getType] ne "ROUTING"} {
       continue
     }
-    append obstruction "    LAYER [$layer getName] ;\n     $rect\n"
-    if {[$layer getName] eq $max_signal_layer} {
+    set name [$layer getName]
+    append obstruction "    LAYER $name ;\n"
+    set holes [expr {[dict exists $cutouts $name] ? [dict get $cutouts $name] : {}}]
+    foreach rect [outline_less_holes $die $holes] {
+      append obstruction [format "     RECT  %.3f %.3f %.3f %.3f ;\n" {*}[lmap value $rect {expr {$value / 1000.0}}]]
+    }
+    if {$name eq $max_signal_layer} {
       break
     }
   }
-  regsub -all {    LAYER M[0-9] ;\n     RECT [^\n]*\n(?=(    LAYER|  END))} $lef "" lef
+  regsub -all {    LAYER M[0-9] ;\n(     RECT [^\n]*\n)+} $lef "" lef
   regsub {  OBS\n} $lef $obstruction lef
   set handle [open $build_dir/9_abstract.lef w]
   puts -nonewline $handle $lef
