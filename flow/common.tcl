@@ -75,6 +75,28 @@ proc block {} {
   return [ord::get_db_block]
 }
 
+# Channel between the west and east partition columns, from the die's south
+# edge to the strip, in database units
+proc vertical_channel {} {
+  set die [[block] getDieArea]
+  set west [$die xMin]
+  set east [$die xMax]
+  set top [$die yMin]
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(BLACKBOXES)} {
+      continue
+    }
+    set box [$inst getBBox]
+    set top [expr {max($top, [$box yMax])}]
+    if {[$inst getOrient] eq "R0"} {
+      set west [expr {max($west, [$box xMax])}]
+    } else {
+      set east [expr {min($east, [$box xMin])}]
+    }
+  }
+  return [list $west [$die yMin] $east $top]
+}
+
 # --------------------------------------------------------------------------
 # Reports
 # --------------------------------------------------------------------------

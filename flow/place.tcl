@@ -13,6 +13,15 @@ set_parasitic_model
 # Global placement
 # --------------------------------------------------------------------------
 
+# Cells in the vertical channel reached only their neighbours above and
+# below (runs R12 to R15). A hard blockage keeps global placement and the
+# first legalization out of its rows, which then open to the buffers that
+# repair and the clock tree put on the wires crossing the channel.
+set channel_blockage ""
+if {[info exists channel_buffers_only] && $channel_buffers_only} {
+  set channel_blockage [odb::dbBlockage_create [block] {*}[vertical_channel]]
+}
+
 # Unless the level places its pins first, a pass without pins gives the pin
 # placer cell positions to aim at
 if {$place_pins_first} {
@@ -55,6 +64,9 @@ if {[catch {detailed_placement}]} {
   detailed_placement -max_displacement {5000 1000}
 }
 optimize_mirroring
+if {$channel_blockage ne ""} {
+  odb::dbBlockage_destroy $channel_blockage
+}
 
 # Legalization moves cells and stretches wires: repair once more on the
 # legal placement, slews last since sizing for speed can break them, then

@@ -17,6 +17,30 @@ set_wire_rc -clock -layer M5
 
 set_global_routing_layer_adjustment M2-$max_signal_layer $route_adjustment
 
+# Between two partitions of one row the channel holds only buffers and the
+# wires that cross it end to end. On M2 and M3 such a wire of 150 um broke
+# the slew limit after extraction (run R15), so those layers keep only what
+# the buffers' pins need there and the long wires take M5 and M7.
+if {[info exists channel_layers]} {
+  set rows [dict create]
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] in $::env(BLACKBOXES)} {
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach {bottom row} $rows {
+    set row [lsort -integer -index 0 $row]
+    foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+      set region [lmap value [list [lindex $west 1] $bottom [lindex $east 0] [lindex $west 2]] {expr {$value / 1000.0}}]
+      foreach layer $channel_layers {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment $channel_layer_adjustment
+      }
+      puts "flow: route: $channel_layers at $channel_layer_adjustment adjustment in the channel $region"
+    }
+  }
+}
+
 # The global router blocks its top layer wherever a macro obstructs the
 # layer below, which at the top takes all of M7 over the partitions. It
 # routes to one layer more, given no capacity, so that M7 keeps its tracks.
@@ -43,7 +67,7 @@ report_stage_timing 7_route.global
 # them meaningless (route_repair 0), hold repair included
 global_route -start_incremental
 if {![info exists route_repair] || $route_repair} {
-  repair_design
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
   repair_timing -setup -repair_tns 100
 
   # The platform bars every fractional-drive cell, the hold buffers (HB)

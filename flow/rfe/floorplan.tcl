@@ -165,48 +165,12 @@ proc place_level_macros {} {
       -orientation [expr {$column ? "MY" : "R0"}]
   }
 
-  # The vertical channel has no horizontal tracks beyond its own width, so a
-  # cell there could reach nothing but its neighbours above and below. Its
-  # rows are cut away: a soft blockage over it made global placement
-  # diverge in six of nine trials (run R12), a channel without rows did not.
-  set west_edge 0
-  set east_edge [[block] getDieArea]
-  set east_edge [$east_edge xMax]
+  # The vertical channel keeps its rows, so that the grid draws their rails
+  # and taps. Placement keeps logic out of them (flow/place.tcl), and the
+  # clock tree stage opens them to its own and the repairs' buffers.
   set strip_bottom 0
   foreach inst $partitions {
-    set box [$inst getBBox]
-    set strip_bottom [expr {max($strip_bottom, [$box yMax])}]
-    if {[$inst getOrient] eq "R0"} {
-      set west_edge [expr {max($west_edge, [$box xMax])}]
-    } else {
-      set east_edge [expr {min($east_edge, [$box xMin])}]
-    }
-  }
-  # Rows at the channel's south end for the APB port buffers drew APB
-  # registers there, 140 um from the rest of their unit, whose clock tree
-  # then spread by 300 ps (runs R13 and R15). The port buffers stand in the
-  # horizontal channel beside the APB unit instead.
-  foreach row [[block] getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] >= $strip_bottom || [$box xMax] <= $west_edge || [$box xMin] >= $east_edge} {
-      continue
-    }
-    set site [$row getSite]
-    set site_width [$site getWidth]
-    lassign [$row getOrigin] row_x row_y
-    set name [$row getName]
-    set orient [$row getOrient]
-    set total [$row getSiteCount]
-    odb::dbRow_destroy $row
-    set west_sites [expr {($west_edge - $row_x) / $site_width}]
-    if {$west_sites > 0} {
-      odb::dbRow_create [block] ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $site_width
-    }
-    set east_start [expr {int(ceil(double($east_edge - $row_x) / $site_width))}]
-    if {$east_start < $total} {
-      odb::dbRow_create [block] ${name}_east $site [expr {$row_x + $east_start * $site_width}] $row_y \
-        $orient HORIZONTAL [expr {$total - $east_start}] $site_width
-    }
+    set strip_bottom [expr {max($strip_bottom, [[$inst getBBox] yMax])}]
   }
 
   # The result FIFO stands against the east edge just below the keep-out,

@@ -18,3 +18,6 @@ set route_probe_iterations 8
 # pins drew the cells to the die's centre, inside the channels and the
 # partitions, and global placement then diverged (runs R12 to R14)
 set place_pins_first 1
+
+# The vertical channel holds clock tree and repair buffers only
+set channel_buffers_only 1

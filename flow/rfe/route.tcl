@@ -12,3 +12,11 @@ set detail_route_iterations 64
 
 # Repair of slew, capacitance, setup and hold on global-route parasitics
 set route_repair 1
+
+# Extraction read up to 60% more slew than global-route parasitics on the
+# long wires between the strip and the horizontal channel (run R15)
+set route_slew_margin 20
+
+# Channel layers held back from long wires between partitions
+set channel_layers           {M2 M3}
+set channel_layer_adjustment 0.8
