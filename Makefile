@@ -149,7 +149,7 @@ $(BUILD)/4.hash: $(BUILD)/3_pdn.odb FORCE
 $(BUILD)/5.hash: $(BUILD)/4_scan.odb FORCE
 	@$(STAMP) $@ --files $< flow/place.tcl flow/stitch.tcl $(call settings,5) $(SDC) $(PARTITION_LIBS) --settings "$(THREADS)"
 $(BUILD)/6.hash: $(BUILD)/5_place.odb FORCE
-	@$(STAMP) $@ --files $< flow/cts.tcl $(call settings,6) $(SDC) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS) --settings "$(THREADS)"
+	@$(STAMP) $@ --files $< flow/cts.tcl flow/stitch.tcl $(call settings,6) $(SDC) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS) --settings "$(THREADS)"
 
 $(BUILD)/7.hash: $(BUILD)/6_cts.odb FORCE
 	@$(STAMP) $@ --files $< flow/route.tcl $(call settings,7) $(SDC) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS) --settings "$(THREADS)"
@@ -505,8 +505,10 @@ check_layout_test:
 # ==========================================================================
 
 # Both levels from the sources to GDS, the sign-off command at each level,
-# then the own scripts. It takes hours and runs outside CI. Every step runs
-# even after a failure, and the target fails if any step failed.
+# then the own scripts. It takes hours and runs outside CI. The partition's
+# sign-off runs beside the top's flow, which reads only the partition's
+# views. Every step runs even after a failure, and the target fails if any
+# step failed.
 SIGNOFF_JOBS ?= 6
 
 OWN_CHECKS = \
@@ -518,10 +520,15 @@ OWN_CHECKS = \
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory rfe || status=1; \
-	for level in rfe_shard rfe; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
-	done; \
+	mkdir -p build/signoff; \
+	$(MAKE) --no-print-directory rfe_shard || status=1; \
+	( signoff run signoff/rfe_shard.toml -j $(SIGNOFF_JOBS) > build/signoff/rfe_shard.log 2>&1; \
+	  echo $$? > build/signoff/rfe_shard.status ) & \
+	$(MAKE) --no-print-directory LEVEL=rfe final || status=1; \
+	signoff run signoff/rfe.toml -j $(SIGNOFF_JOBS) || status=1; \
+	wait; \
+	cat build/signoff/rfe_shard.log; \
+	[ "$$(cat build/signoff/rfe_shard.status)" = 0 ] || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "own check: make $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL own check: make $$check"; status=1; }; \

@@ -270,6 +270,21 @@ proc stitch_scan_chains {{stage 5_place}} {
 
 proc stitch_chain {chain members stage} {
   set previous [port_net "scan_in\[$chain\]"]
+
+  # A second stitch starts behind the port buffer that placement put on the
+  # scan input, so that the port keeps it
+  if {$stage ne "5_place"} {
+    foreach iterm [$previous getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            set previous [$out getNet]
+          }
+        }
+      }
+    }
+  }
   foreach inst $members {
     set scan_input [$inst findITerm SI]
     if {[$scan_input getNet] ne "NULL"} {
