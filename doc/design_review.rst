@@ -21,8 +21,12 @@ were fixed in the plan, and later review of the plan on the same terms
 added findings 10 to 13. The new top floorplan (Banister-RFE
 specification, section Floorplan) was reviewed in the same way, with the
 requirements, the floorplan sections and the partition interface, and
-added findings 14 to 19. Every fix is part of the Banister-RFE
-specification and the Banister-RFE interface.
+added findings 14 to 19. The changes of run R16 to the top's supply grid
+and bumps, to the vertical channel's rows and to the partition's
+obstructions were reviewed in the same way, with the requirements, the
+changed sections and the flow scripts that build them, and added findings
+20 to 24. Every fix is part of the Banister-RFE specification and the
+Banister-RFE interface.
 
 Findings
 ========
@@ -247,3 +251,53 @@ been run yet.
      - minor
      - The figures and the text of the specification are corrected.
      - * specification, section Floorplan
+   * - 20
+     - Rows opened after placement by joining the row pieces west and east
+       of the vertical channel exist only at the channels' crossing,
+       because tap insertion had already removed every row beside the
+       partitions (28 rows of 12 um instead of about 1,050).
+     - serious
+     - The channel keeps its rows from the floorplan on, and a hard
+       placement blockage holds them back from global placement and the
+       first legalization.
+     - * placement and clock tree of run R16 (trial Q5), channel contents
+         probe
+   * - 21
+     - Rows created after the grid stage have no M1 and M2 rails, so every
+       tap and buffer placed in them would be joined to the supplies only
+       logically: LVS opens and a wrong IR figure.
+     - serious
+     - As finding 20: the rows exist when the grid is built, so their
+       rails and taps are drawn with the rest.
+     - * sign-off lvs and grid checks of run R16 (trial Q5)
+   * - 22
+     - A cut-out of one pitch (48 nm) around each partition pin leaves the
+       pin's access wire 48 nm from a wide obstruction, where the M5
+       spacing table asks 72 nm. 65 of the 245 pins of each copy have
+       such an obstruction on one side.
+     - serious
+     - The cut-out is two pitches (96 nm) on each side and below the pin.
+     - * detailed route and sign-off drc of run R16 (trial Q5)
+   * - 23
+     - A 16 um bump drawn on M9 would cover straps of both rails and break
+       the 2 um width limit of M9, so the pad model of sign-off's feed
+       points can only be built on the Pad layer, joined by V9 to the
+       straps of its own rail.
+     - serious
+     - The pad is specified on the Pad layer with V9 to its own rail only.
+       The block's layout ends at M9, and the integration notes give the
+       pad and its V9 cuts to the chip, with the pad size to be confirmed
+       by the package.
+     - * Banister-RFE integration notes, section Supply and power (open)
+   * - 24
+     - Rows of the two rails alternating every 25 um put bumps of
+       opposite rails 25 um apart, closer than the plan's 35.4 um, which
+       the package's bump pitch may not allow. The documents also gave the
+       side columns as 17 um from each edge, where VSS lay 19.8 um from
+       the west edge.
+     - minor
+     - The plan's checkerboard was kept, with VSS on the points nearest
+       the edges, which meets 1.6% on both rails in the same trials
+       (Banister-RFE power grid, section Grid repair at the strip's west
+       end).
+     - * IR trials v7p and v8p of run R16

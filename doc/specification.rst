@@ -488,9 +488,10 @@ The first pass measured 828 ps (run R09). On the floorplan of run R15
 sign-off reads a mean of 599 ps at SS over the top's registers (trial
 P8), within the budget, with a skew of 164 ps. The registers beside the
 APB unit in the horizontal channel lie on a branch about 250 ps later than
-the mean, because the vertical channel has no rows for the tree's buffers,
-and one port register (lane_value[120]) lies 104 ps from the mean. Both
-are open.
+the mean, because the vertical channel had no rows for the tree's buffers,
+and one port register (lane_value[120]) lies 104 ps from the mean. The
+channel's rows now open after placement for the tree's buffers (section
+Wire budget).
 
 The SRAM clock pins are not left to the tree builder, which would give
 them a tree of their own: each joins the buffer of its own register tree,
@@ -542,9 +543,9 @@ NE corner of the die        30 x 30 um keep-out without cells, M1 to M7 routing 
 2 x 2 array                 shard 0 NW and shard 2 SW placed R0, shard 1 NE and shard 3 SE
                             placed MY
 Horizontal channel          top logic beside the south partitions' pins
-Vertical channel            rows only in its south 3 um for the APB port buffers, held back
-                            from global placement, APB wires from the south edge and the clock
-                            legs on M3, M5 and M7
+Vertical channel            rows held back from global placement, then open to the repairs' and
+                            the clock tree's buffers alone, APB wires from the south edge and the long
+                            wires between the strip and the horizontal channel on M5 and M7
 ==========================  ====================================================================
 
 The keep-out is reserved for the chip's thermal sensor and process
@@ -639,7 +640,7 @@ M7 over a north partition, vertical    245 to the south     898       27%
                                        partition below
 Horizontal channel, horizontal         about 220 running    507       43%
                                        along it
-Vertical channel, vertical             91, APB and clocks   547       17%
+Vertical channel, vertical             91, APB and clocks   365       25%
 Partition north edge, pins on M5       245 pins             1,331     18%
 =====================================  ===================  ========  =======
 
@@ -648,9 +649,20 @@ about 220 of them run along the horizontal channel: shard 2's posting lanes
 and the result lanes from the east end, and shard 3's embedding lane. The
 vertical channel has no horizontal tracks beyond its own width, and a cell
 there reaches only its neighbours above and below. Its rows are therefore
-cut away, and it carries the APB wires and the clock legs of the south
+held back from global placement and the first legalization by a hard
+blockage, and it carries the APB wires and the clock legs of the south
 partitions. The APB unit and its port buffers stand in the horizontal
-channel where the two channels cross.
+channel where the two channels cross. The rows keep their taps and rails,
+and the blockage is lifted once every cell stands legally outside the
+channel, so that the later repairs and the clock tree can buffer the
+150 um wires between the strip and the horizontal channel. Unbuffered, such a
+wire on M3 broke the slew limit and put the horizontal channel's registers
+about 200 ps late on the tree (run R15). The global router keeps 80% of M2
+and M3 in the channel beside the partitions from those wires, which leaves
+the buffers' pin access and sends the long wires to M5 and M7. A blockage
+lifted right after global placement let legalization move 44 APB
+registers into the channel (run R16, trial Q2), and one held to the end
+of placement left repair buffers that could not be legalized (trial Q5).
 
 The cells that the rows can hold set the density in each region. The
 strip's rows offer about 8,640 um² after the SRAMs, their halos and pin
@@ -691,7 +703,7 @@ At the top the synthesized cells and SRAMs take 8,531 um², and the core
 that the partitions leave free is 20,854 um², so the top's utilization is
 42.8% by the floorplan check against the target of 53%. A strip at 53%
 would be 58.2 um tall. Of the free core, the vertical channel takes 3,448
-um² that no cell should use, and the keep-out 775 um². The utilization
+um² that only buffers may use, and the keep-out 775 um². The utilization
 target and the die-area goal are listed among the open items with their
 figures.
 
@@ -716,10 +728,14 @@ under the M7 straps as the only pins, the partition's own analysis includes
 that drop.
 
 The top adds M7 straps over the whole die, which land on the partition
-patches, and M8 and M9 straps that carry power only. VDD and VSS bumps each
-lie on a 50 um grid on M9, offset from each other by 25 um in x and in y.
-No bump is placed over the keep-out. Sign-off feeds the top at the bump
-positions, which the flow writes out.
+patches, and M8 and M9 straps that carry power only, as dense as the DRC
+deck allows. VDD and VSS bumps each lie on a 50 um grid on M9, offset from
+each other by 25 um in x and in y, and the two grids together are centred
+on the die with VSS on the points nearest its edges. No bump pad reaches
+over the keep-out. Sign-off feeds each bump over its 16 um pad, at the
+points where the pad lies on the M9 straps of its rail, which the flow
+writes out. The plan put VDD first at 25 um from the die's origin, which
+left the strip's west edge 50 um from the nearest VSS column (run R16).
 
 IR budget
 ---------
