@@ -116,7 +116,7 @@ STAMP    = python3 scripts/flow_stamp.py
 # Stages
 # --------------------------------------------------------------------------
 
-.PHONY: FORCE kit synth floorplan pdn scan place cts route final abstract abstract_corner all rfe_shard rfe
+.PHONY: FORCE kit synth floorplan pdn scan place cts route eco final abstract abstract_corner all rfe_shard rfe
 .PHONY: check check_floorplan check_floorplan_test clean_level run_script
 
 synth:     $(BUILD)/1_synth.v
@@ -126,6 +126,7 @@ scan:      $(BUILD)/4_scan.odb
 place:     $(BUILD)/5_place.odb $(BUILD)/5_place.png
 cts:       $(BUILD)/6_cts.odb
 route:     $(BUILD)/7_route.odb
+eco:       $(BUILD)/7_eco.odb
 abstract:  $(BUILD)/9_abstract.lef
 all:       place
 
@@ -153,8 +154,16 @@ $(BUILD)/6.hash: $(BUILD)/5_place.odb FORCE
 
 $(BUILD)/7.hash: $(BUILD)/6_cts.odb FORCE
 	@$(STAMP) $@ --files $< flow/route.tcl $(call settings,7) $(SDC) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS) --settings "$(THREADS)"
-$(BUILD)/8.hash: $(BUILD)/7_route.odb FORCE
-	@$(STAMP) $@ --files $< flow/final.tcl $(call settings,8) --settings "$(THREADS)"
+# The top's last violations are repaired by an ECO on the routed database;
+# the partition signs off from its route stage
+rfe_FINAL_FROM       = 7_eco
+rfe_shard_FINAL_FROM = 7_route
+export FINAL_FROM    = $($(LEVEL)_FINAL_FROM)
+
+$(BUILD)/7e.hash: $(BUILD)/7_route.odb FORCE
+	@$(STAMP) $@ --files $< flow/eco.tcl $(call settings,7) $(SDC) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS) --settings "$(THREADS)"
+$(BUILD)/8.hash: $(BUILD)/$(FINAL_FROM).odb FORCE
+	@$(STAMP) $@ --files $< flow/final.tcl $(call settings,8) $(SDC) --settings "$(THREADS) $(FINAL_FROM)"
 
 $(BUILD)/1_synth.v: $(BUILD)/1.hash
 	@mkdir -p $(BUILD)
@@ -184,6 +193,10 @@ $(BUILD)/6_cts.odb: $(BUILD)/6.hash
 $(BUILD)/7_route.odb: $(BUILD)/7.hash
 	SETTINGS="$(SETTINGS_7)" $(OPENROAD) flow/route.tcl > $(BUILD)/7_route.log 2>&1 || { tail -30 $(BUILD)/7_route.log; exit 1; }
 	@grep '^flow:' $(BUILD)/7_route.log
+
+$(BUILD)/7_eco.odb: $(BUILD)/7e.hash
+	SETTINGS="$(SETTINGS_7)" $(OPENROAD) flow/eco.tcl > $(BUILD)/7_eco.log 2>&1 || { tail -30 $(BUILD)/7_eco.log; exit 1; }
+	@grep '^flow:' $(BUILD)/7_eco.log
 
 $(BUILD)/8_final.odb: $(BUILD)/8.hash
 	SETTINGS="$(SETTINGS_8)" $(OPENROAD) flow/final.tcl > $(BUILD)/8_final.log 2>&1 || { tail -30 $(BUILD)/8_final.log; exit 1; }

@@ -4,7 +4,7 @@
 # ==========================================================================
 
 source flow/common.tcl
-load_stage_corners $build_dir/7_route.odb
+load_stage_corners $build_dir/$::env(FINAL_FROM).odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -1,0 +1,232 @@
+# ==========================================================================
+# eco.tcl
+# Repair on extracted parasitics, incremental reroute
+# ==========================================================================
+
+source flow/common.tcl
+set start_time [clock seconds]
+load_stage_corners $build_dir/7_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_parasitic_model
+set_wire_rc -clock -layer M5
+
+# M8 and M9 carry only supply, and the platform gives them no resistance,
+# which stops the grid analysis. Values of the kit's extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+# Masters of every instance and pins of every net, to find what repair changed
+proc instance_masters {} {
+  set masters [dict create]
+  foreach inst [[block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set signature {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend signature [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $signature]
+  }
+  return $pins
+}
+
+# --------------------------------------------------------------------------
+# Global route settings
+# --------------------------------------------------------------------------
+
+# The same capacities as the route stage, so that rerouted nets keep out of
+# the channels and off the top layer's blockage
+set_global_routing_layer_adjustment M2-$max_signal_layer $route_adjustment
+
+if {[info exists channel_layers]} {
+  set rows [dict create]
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] in $::env(BLACKBOXES)} {
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach {bottom row} $rows {
+    set row [lsort -integer -index 0 $row]
+    foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+      set region [lmap value [list [lindex $west 1] $bottom [lindex $east 0] [lindex $west 2]] {expr {$value / 1000.0}}]
+      foreach layer $channel_layers {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment $channel_layer_adjustment
+      }
+    }
+  }
+}
+
+set tech [[ord::get_db] getTech]
+set guide_layer [[$tech findRoutingLayer [expr {[[$tech findLayer $max_signal_layer] getRoutingLevel] + 1}]] getName]
+set_routing_layers -signal M2-$guide_layer -clock $min_clock_layer-$guide_layer
+set_global_routing_layer_adjustment $guide_layer 1.0
+
+# --------------------------------------------------------------------------
+# Fill removal
+# --------------------------------------------------------------------------
+
+# Fill goes now and comes back after routing, so that legalization has the
+# gaps. Filler and decap cells have no timing view, so they are found by master.
+set fill_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[string match FILLER*_ASAP7_75t_* $name] || [string match DECAPx*_ASAP7_75t_* $name]} {
+      lappend fill_cells $name
+    }
+  }
+}
+remove_fillers
+
+# --------------------------------------------------------------------------
+# Extraction and timing before
+# --------------------------------------------------------------------------
+
+# Repair re-estimates the nets that it touches from placement: the stored
+# guides no longer reach every pin after detailed routing, and trees built
+# on them stop repair (RSZ-0074). Estimates come first, as they replace all
+# parasitics, and extraction then replaces them on every net.
+estimate_parasitics -placement
+
+# Extraction rewrites the wires of every net, and the detailed router then
+# found 11,089 untouched nets open and crashed. A copy of the routed wires
+# is kept and put back once the parasitics are read.
+set wire_copies {}
+foreach net [[block] getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set copy [odb::dbWire_create [block] 0]
+    $copy append $wire
+    lappend wire_copies $net $copy
+  }
+}
+
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $build_dir/7_eco.before.spef
+read_spef -corner slow $build_dir/7_eco.before.spef
+read_spef -corner fast $build_dir/7_eco.before.spef
+
+foreach {net copy} $wire_copies {
+  odb::dbWire_destroy [$net getWire]
+  $copy attach $net
+}
+
+report_stage_timing 7_eco.before
+puts "flow: 7_eco.before: [sta::max_slew_violation_count] slew violators"
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
+# The router follows every edit from here on
+global_route -start_incremental
+set instances_before [instance_masters]
+set nets_before [net_pins]
+
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+# Buffer removal merges the routes of two nets, and the stored guides of a
+# routed block miss pins (GRT-0703), so repair keeps every buffer
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+
+# The platform bars every fractional-drive cell, the hold buffers (HB)
+# among them. Each of those gives several plain buffers' delay in one cell.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+
+report_stage_timing 7_eco.repaired
+
+# --------------------------------------------------------------------------
+# Legalize new and resized cells
+# --------------------------------------------------------------------------
+
+# Cells that repair left alone are locked, so that legalization moves only
+# the new and resized ones; cells fixed before keep their status.
+set locked {}
+set added 0
+set resized 0
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $instances_before $name]} {
+    incr added
+  } elseif {[[$inst getMaster] getName] ne [dict get $instances_before $name]} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set removed [expr {[dict size $instances_before] + $added - [llength [[block] getInsts]]}]
+puts "flow: eco: $added cells added, $resized resized, $removed removed"
+
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# --------------------------------------------------------------------------
+# Incremental route
+# --------------------------------------------------------------------------
+
+# A net whose pins changed or moved loses its wires, and only such nets are
+# routed again; the detailed router keeps every net that still has wires.
+set nets_after [net_pins]
+set rerouted 0
+dict for {name pins} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    set wire [[[block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "flow: eco: $rerouted nets to route again"
+
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/7_eco.congestion.rpt
+report_congestion 7_eco
+write_db $build_dir/7_eco.global.odb
+
+set_routing_layers -signal M2-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+detailed_route -droute_end_iter $detail_route_iterations -output_drc $build_dir/7_eco.drc.rpt -verbose 1
+set handle [open $build_dir/7_eco.drc.rpt]
+puts "flow: eco: [regexp -all -line {^\s*violation type} [read $handle]] detailed route violations"
+close $handle
+
+# --------------------------------------------------------------------------
+# Fill and database
+# --------------------------------------------------------------------------
+
+filler_placement [lsort -unique $fill_cells]
+global_connect
+check_placement
+
+report_stage_area 7_eco
+write_db $build_dir/7_eco.odb
+
+# --------------------------------------------------------------------------
+# Extraction and timing after
+# --------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $build_dir/7_eco.spef
+read_spef -corner slow $build_dir/7_eco.spef
+read_spef -corner fast $build_dir/7_eco.spef
+
+report_stage_timing 7_eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/7_eco.electrical.txt
+puts "flow: 7_eco: [sta::max_slew_violation_count] slew violators, [sta::max_capacitance_violation_count] capacitance violators"
+puts "flow: 7_eco: run time [expr {[clock seconds] - $start_time}] s"
