@@ -524,6 +524,11 @@ check_layout_test:
 # step failed.
 SIGNOFF_JOBS ?= 6
 
+# Each level builds at its own fixed thread count, since a stage repeats
+# exactly only at the same count
+PARTITION_THREADS ?= 4
+TOP_THREADS       ?= 8
+
 OWN_CHECKS = \
   "LEVEL=rfe_shard check_layout" "LEVEL=rfe_shard check_layout_test" \
   "LEVEL=rfe check_layout" "LEVEL=rfe check_layout_test" \
@@ -534,10 +539,10 @@ OWN_CHECKS = \
 signoff:
 	@status=0; \
 	mkdir -p build/signoff; \
-	$(MAKE) --no-print-directory rfe_shard || status=1; \
+	$(MAKE) --no-print-directory rfe_shard THREADS=$(PARTITION_THREADS) || status=1; \
 	( signoff run signoff/rfe_shard.toml -j $(SIGNOFF_JOBS) > build/signoff/rfe_shard.log 2>&1; \
 	  echo $$? > build/signoff/rfe_shard.status ) & \
-	$(MAKE) --no-print-directory LEVEL=rfe final || status=1; \
+	$(MAKE) --no-print-directory LEVEL=rfe final THREADS=$(TOP_THREADS) || status=1; \
 	signoff run signoff/rfe.toml -j $(SIGNOFF_JOBS) || status=1; \
 	wait; \
 	cat build/signoff/rfe_shard.log; \
