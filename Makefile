@@ -524,6 +524,9 @@ check_layout_test:
 # step failed.
 SIGNOFF_JOBS ?= 6
 
+# --record renews runs/signoff.csv from this run, to be committed after it
+SIGNOFF_ARGS ?=
+
 # Each level builds at its own fixed thread count, since a stage repeats
 # exactly only at the same count
 PARTITION_THREADS ?= 4
@@ -540,10 +543,10 @@ signoff:
 	@status=0; \
 	mkdir -p build/signoff; \
 	$(MAKE) --no-print-directory rfe_shard THREADS=$(PARTITION_THREADS) || status=1; \
-	( signoff run signoff/rfe_shard.toml -j $(SIGNOFF_JOBS) > build/signoff/rfe_shard.log 2>&1; \
+	( signoff run signoff/rfe_shard.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/rfe_shard.log 2>&1; \
 	  echo $$? > build/signoff/rfe_shard.status ) & \
 	$(MAKE) --no-print-directory LEVEL=rfe final THREADS=$(TOP_THREADS) || status=1; \
-	signoff run signoff/rfe.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/rfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	wait; \
 	cat build/signoff/rfe_shard.log; \
 	[ "$$(cat build/signoff/rfe_shard.status)" = 0 ] || status=1; \
