@@ -154,9 +154,12 @@ $(BUILD)/6.hash: $(BUILD)/5_place.odb FORCE
 
 $(BUILD)/7.hash: $(BUILD)/6_cts.odb FORCE
 	@$(STAMP) $@ --files $< flow/route.tcl $(call settings,7) $(SDC) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS) --settings "$(THREADS)"
-# The last violations of each level are repaired by an ECO on the routed
-# database, with extracted parasitics
-export FINAL_FROM = 7_eco
+# The top's last violations are repaired by an ECO on the routed database,
+# with extracted parasitics. The partition signs off from its route stage:
+# its ECO stopped on a pin without access point in a 94% full core (run R16).
+rfe_FINAL_FROM       = 7_eco
+rfe_shard_FINAL_FROM = 7_route
+export FINAL_FROM    = $($(LEVEL)_FINAL_FROM)
 
 $(BUILD)/7e.hash: $(BUILD)/7_route.odb FORCE
 	@$(STAMP) $@ --files $< flow/eco.tcl $(call settings,7) $(SDC) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS) --settings "$(THREADS)"

@@ -201,7 +201,34 @@ report_congestion 7_eco
 write_db $build_dir/7_eco.global.odb
 
 set_routing_layers -signal M2-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-detailed_route -droute_end_iter $detail_route_iterations -output_drc $build_dir/7_eco.drc.rpt -verbose 1
+# The router can stop on a pin of an untouched net that has lost its access
+# point among the new cells (DRT-1231). That net loses its wires too, and
+# the route starts again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeFileBegin $build_dir/7_eco.route.log
+  set failed [catch {detailed_route -droute_end_iter $detail_route_iterations -output_drc $build_dir/7_eco.drc.rpt \
+    -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} {
+    break
+  }
+  set handle [open $build_dir/7_eco.route.log]
+  set route_log [read $handle]
+  close $handle
+  if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+    error $message
+  }
+  set pin_name [string map {\\ {}} $pin_name]
+  set iterm [[block] findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error $message
+  }
+  set wire [[$iterm getNet] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts "flow: eco: [[$iterm getNet] getName] routed again after DRT-1231 at $pin_name"
+}
 set handle [open $build_dir/7_eco.drc.rpt]
 puts "flow: eco: [regexp -all -line {^\s*violation type} [read $handle]] detailed route violations"
 close $handle
