@@ -172,6 +172,17 @@ foreach inst [[block] getInsts] {
 set removed [expr {[dict size $instances_before] + $added - [llength [[block] getInsts]]}]
 puts "flow: eco: $added cells added, $resized resized, $removed removed"
 
+# New and resized cells keep a site clear on each side, so that they take
+# no pin access from the routed cells beside them
+set changed {}
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend changed [$inst getName]
+  }
+}
+if {[llength $changed]} {
+  set_placement_padding -instances [lmap name $changed {sta::find_instance $name}] -left 1 -right 1
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
