@@ -229,7 +229,6 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
     error $message
   }
-  set pin_name [string map {\\ {}} $pin_name]
   set iterm [[block] findITerm $pin_name]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error $message

@@ -109,21 +109,24 @@ with a database after each, driven by make.
 | `make test` | model self-test, bench, unit tests, latency, sweep-loss and four-state tests |
 | `make LEVEL=rfe_shard final abstract` | partition: synthesis, floorplan, grid, scan, placement, clock tree, routing, extraction and GDS in `build/rfe_shard/`, then its LEF and a Liberty view per corner from the final database |
 | `make LEVEL=rfe final` | top level to GDS in `build/rfe/` |
-| `make signoff` | both levels from the sources to GDS, `signoff run` at each level, then every own check below; hours, outside CI |
+| `make signoff` | both levels from the sources to GDS, `signoff run` at each level (the partition's beside the top's flow), then every own check below; hours, outside CI. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC, grid, bumps, virus activity and IR maps in `build/handoff/` |
 | `make scan_sim`, `flat_timing`, `slvt_share`, `check_layout`, `ir_map`, `hotspot`, `ir_scaled` | the own checks: scan shift through every chain, flat timing across both levels, SLVT share, floorplan and layout rules, IR maps, the combined hot-spot scan and IR of both levels at 1.25 times virus power; each has a `_test` target that shows it failing on a bad input |
 
 Stages are `1_synth`, `2_floorplan`, `3_pdn`, `4_scan`, `5_place`,
-`6_cts`, `7_route`, `8_final` and `9_abstract`. The settings of each level
+`6_cts`, `7_route`, `7_eco` (the top only: repair on extracted parasitics
+and an incremental route of the changed nets), `8_final` and `9_abstract`. The settings of each level
 are in `flow/LEVEL/`, one file per stage (`floorplan.tcl`, `pdn.tcl`,
 `scan.tcl`, `place.tcl`, `cts.tcl`, `route.tcl`, with the layers in
 `level.tcl`); a stage reads only the files that the Makefile names for it,
 and its stamp hashes exactly those. A stage is redone when the content of
 its inputs changes, not their dates. `THREADS` (default 4) pins
 the thread count and is part of each stage's inputs, since runs repeat
-exactly only at a fixed count. `build/` may be a link to a cache folder.
-`make ci` took 8.1 to 8.9 minutes on clean checkouts of commits 64a5de2 and 864fd37 at
-`THREADS=8`, 11 minutes on one of 459b23a at `THREADS=6` beside two sign-off runs, and about 9 minutes on one of 21a238d at `THREADS=8`.
+exactly only at a fixed count. `make signoff` builds the partition at 4
+threads and the top at 8 (`PARTITION_THREADS`, `TOP_THREADS`). `build/` may be a link to a cache folder.
+`make ci` took 8.1 to 8.9 minutes on clean checkouts of commits 64a5de2 and
+864fd37 at `THREADS=8`, about 9 minutes on one of 21a238d at `THREADS=8`,
+and 16 minutes on one of f92a653 at `THREADS=4` beside three flow runs.
 
 ## Tools
 
