@@ -327,3 +327,31 @@ keeps 35.4 um between bumps, so it is the grid of the flow from run R16
 on. Its VDD margin is small (1.49% against 1.6%). The hot spots of R15 lay
 at the same corner, and the worst point of every trial stayed there.
 
+The routed top of run R16 (trial Q5), the first built with this grid,
+drops as below at SS in sign-off, with the partition of R11 (each copy at
+its own 20.33 mW, 113.3 mW in all).
+
+=========  ====  ================  ================  ============================
+Level      Rail  At virus power    At 1.25 x         Run
+=========  ====  ================  ================  ============================
+rfe_shard  VDD   3.92 mV, 0.62%    4.90 mV, 0.78%    R11, SS, 20.33 mW
+rfe_shard  VSS   2.66 mV, 0.42%    3.33 mV, 0.53%    R11, SS, 20.33 mW
+rfe        VDD   9.44 mV, 1.50%    11.80 mV, 1.87%   R16 (Q5), SS, 113.3 mW
+rfe        VSS   8.50 mV, 1.35%    10.62 mV, 1.69%   R16 (Q5), SS, 113.3 mW
+=========  ====  ================  ================  ============================
+
+Both levels meet their shares. Summed at 1.25 times, by linear scaling of
+the two sign-off reports (``make ir_scaled``), VDD reaches 16.70 mV (2.65%)
+and VSS 13.95 mV (2.21%) against 18.90 mV. The worst points still lie at
+the strip's northwest corner, at (4.9, 361.0) and (4.2, 346.7) um. The top
+now drops 0.7 to 0.9 mV (VDD) and 0.4 to 0.6 mV (VSS) at the partition
+pins, against 4 to 10 mV in R15,
+and the hot-spot scan passes: its worst windows read 1.32% on VDD and 1.16%
+on VSS, against 2.4%. The requirements' known risk, the MAC array and
+the banks of shard 1 beside the keep-out, is not the worst window on this
+floorplan: the NE shard stands 56 um south of the keep-out, and the top
+drops 0.87 mV (VDD) and 0.42 mV (VSS) at its pins, so its windows stay
+within the partition's own 0.62% and 0.42% plus 0.14% and 0.07%. The maps are in runs/img
+(rfe_ir_VDD.png, rfe_ir_VSS.png, hotspot_VDD.png and hotspot_VSS.png; the
+partition's maps, rfe_shard_ir_*.png, are those of R11).
+

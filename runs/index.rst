@@ -41,6 +41,9 @@ R15    ec0cfee     rfe        placement   -6.0     -30.6     +12.9    0         
 R15    ec0cfee     rfe        sign-off    -126     -7,119    -64.8    0         564      6,502     r15_top_taller_strip.rst (trial P7, SIGNOFF FAIL)
 R15    459b23a     rfe        sign-off    -150     -7,229    -63.0    0         576      6,520     r15_top_taller_strip.rst (trial P8, SIGNOFF FAIL)
 R15    459b23a     rfe_shard  sign-off    +11.2    0         +3.7     0         0        6,857     r15_top_taller_strip.rst (R11 rebuilt bit for bit, SIGNOFF PASS)
+R16    89a881b     rfe        sign-off    -63      -586      -152     0         0        6,538     r16_top_grid_channel_eco.rst (trial Q5 after the ECO, SIGNOFF FAIL)
+R16    c003cb8     rfe_shard  sign-off    +12.3    0         +2.1     0         0        6,857     r16_top_grid_channel_eco.rst (clean checkout, SIGNOFF PASS)
+R16    c003cb8     rfe        global rt.  -290.2   -78,307   -44.7    0         not run  n.r.      r16_top_grid_channel_eco.rst (clean checkout, 8 threads, GRT-0228)
 =====  ==========  =========  ==========  =======  ========  =======  ========  =======  ========  ========================================
 
 Verification runs that decided something are recorded beside these:

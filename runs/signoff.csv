@@ -26,15 +26,15 @@ rfe_shard,bench_mac_lanes,8
 rfe_shard,bench_query_interval_cycles,16468
 rfe_shard,bench_virus_end_ns,16659
 rfe_shard,bench_virus_start_ns,15750.9
-rfe_shard,cell_area_um2,4516.05
+rfe_shard,cell_area_um2,4516.21
 rfe_shard,core_area_um2,11286.6
 rfe_shard,die_area_um2,11758.4
 rfe_shard,excepted_endpoints,0
 rfe_shard,exceptions,3
-rfe_shard,hold_slack_ns,0.003735
+rfe_shard,hold_slack_ns,0.002065
 rfe_shard,period_ns,0.94117
-rfe_shard,power_mw,20.3319
-rfe_shard,setup_slack_ns,0.011226
+rfe_shard,power_mw,20.3364
+rfe_shard,setup_slack_ns,0.012328
 rfe_shard,synth_cells,24005
 rfe_shard,timed_endpoints,30630
-rfe_shard,wire_length_um,158404
+rfe_shard,wire_length_um,158370

@@ -14,56 +14,54 @@ partitions (`rfe_shard`) of 1,024 candidates each and a top level (`rfe`)
 with the stream ingress, posting router, query buffers, merge, result FIFO
 and APB registers. It holds 23 SRAM macros.
 
-![Partition rfe_shard after routing](runs/img/rfe_shard_final.png)
+![Top rfe after routing and the ECO, run R16 trial Q5](runs/img/rfe_final.png)
 
 The design is specified in `doc/` (start with `doc/index.rst`). The
 interface document is the contract for the ports, formats and registers.
 
 ## Status
 
-The block is **not signed off**. The partition `rfe_shard` gives SIGNOFF
-PASS (run R11, RTL of commit c63c438), and again on the RTL and flow of
-commit 459b23a, which rebuild that database bit for bit (DEF, netlist and
-SPEF, run R15). The top's figures below are those of run R15, trial P8,
-flow of commit 459b23a, unless marked P7 (commit ec0cfee). The top `rfe` now
-routes on a new floorplan with a taller strip (run R15): global routing
-shows no overflow and detailed routing ends with no violation, and the
-first sign-off of the routed top on it gives SIGNOFF FAIL with the open
-items below. `signoff/pending` lists each with its figure.
+The block is **not signed off**, and release 1.0 has not been made.
 
-What changed in this pass, with the run that measured it:
+The partition `rfe_shard` gives SIGNOFF PASS, 28 checks with the locked
+limits compared, from a clean checkout of commit c003cb8 (run R16): setup
++12.3 ps, hold +2.1 ps and 20.34 mW at SS. That checkout's full
+`make signoff` stopped in the top's routing at eight threads (the global
+router failed on an edge usage of 65535, GRT-0228), and its rerun with the
+top at six threads was not finished when this state was committed.
 
-- The north strip is 84.1 um tall instead of the 68.2 um that the
-  die-area goal allows. At 68.2 um the top's cells filled the rows to about
-  80%, and global placement diverged or overflowed at the strip's west end
-  in every trial of R12 to R14. The result FIFO now stands below the
-  keep-out, the query buffers 5 um east of the centre line, the 792 stream
-  pins are spread evenly over the strip's west edge, and the vertical
-  channel has no rows, so the APB unit stays together in the horizontal
-  channel. Placement meets timing within 6 ps with no probe overflow.
-- The APB clock root is delayed to the core registers that the APB unit
-  exchanges data with, not to the core tree's mean, so that the crossings
-  do not take hold buffers in the shift mode.
-- The route stage routes again in full when the incremental global route
-  after repair stops on overflow.
+The top's figures below come from run R16, trial Q5: the flow of commit
+89a881b at six threads on the R11 partition's views, with the partition
+obstruction of this flow. What changed in this pass, each with the run
+that measured it:
+
+- Supply grid: M8 and M9 are as dense as the DRC deck allows, each bump
+  is fed over its 16 um pad, and the bump checkerboard is centred on the
+  die with VSS on the points nearest the edges. On the routed top of R15
+  the same analysis fell from 4.18% VDD and 5.05% VSS to 1.49% and 1.40%
+  (limit 1.6%). The pad size must be confirmed by the package.
+- The partition's LEF obstructs M1 to M6 over its whole outline with
+  two-pitch cut-outs at the signal pins, so the top no longer routes in
+  the partitions' margins, where R15's DRC markers and LVS shorts lay.
+- The vertical channel keeps its rows, held back from global placement
+  by a hard blockage, and then takes the repair and clock tree buffers of
+  the wires that cross it. The late clock branch of the horizontal
+  channel is gone: the tree met setup with 0.0 ps and hold with 8.2 ps
+  (R15: -22.7 ps).
+- A scripted ECO stage on the routed top repairs on extracted parasitics
+  and routes the changed nets again. On Q5 it took setup from -112.2 to
+  -63.1 ps and slew violators from 132 to 15, but hold fell from 0.0 to
+  -24.1 ps, and its detailed route ended with 180 violations in the
+  strip after a restart on DRT-1231.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Die area 70,303 um² against the goal of 67,400 um², and top utilization
-  42.8% at the floorplan against 53%, both from the taller strip.
-- Top timing on the routed top (R15, trial P8): setup -150 ps on the
-  merge's path into the result write beat, hold -26 ps in
-  the functional mode and -63 ps in the shift mode at the APB inputs; 205
-  pins over the slew limit on long nets across the rowless channel and the
-  north partitions. No ECO stage exists yet.
-- Top port-register skew 104 ps on one register of 939 (limit 47 ps).
-- Top DRC: 576 deck markers where the top's wires meet the north
-  partitions' pins, and LVS: 33 shorts among the APB pin and lane nets.
-- Top IR: 4.18% VDD and 5.05% VSS at the strip's NW corner against 1.6%
-  (P7); the hot-spot scan fails there (4.03% and 4.84%), and the two
-  levels sum to 5.99% and 6.84% at 1.25 times virus power against 3%.
-- Flat timing across both levels (R15, P8): setup -150 ps func SS, hold
-  -26 ps func FF and -88 ps in the shift mode, the top's own misses.
+- Die area 70,303 um² against 67,400 um², top utilization 42.8% against
+  53%, from the taller strip (R15).
+- Top timing after the ECO (Q5): setup -63.1 ps on input ports behind
+  hold buffers, hold -24.1 ps; the ECO's detailed route leaves 180
+  violations.
+- Top sign-off on Q5 is recorded in run R16 (see the targets below).
 
 RTL freeze was declared at commit f208bbf. The changes since then each name
 the report that called for them in their commit.
@@ -78,23 +76,23 @@ The table compares the requirements' targets with what has been measured.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock at SS, partition | 941.17 ps, met in func and shift at SS and FF | setup +11.2 ps, hold +3.7 ps, every mode and corner | R11, sign-off |
-| Core clock at SS, top | same | setup -150 ps func SS, hold -26 ps func FF (routed, no ECO yet) | R15 (P8), sign-off |
-| APB and scan clocks | 100 MHz each, asynchronous | met in the partition's shift mode; top: shift hold -63 ps | R11, R15 (P8) |
-| Port budgets and skew | posting 470 ps, embedding 425 ps, results 375 ps, APB 5 ns; port registers within 47 ps | partition port skew 32.2 ps; top 104 ps on 1 of 939 port registers | R11, R15 (P8), sign-off clocks |
-| SLVT share | at most 32% of instances | 5.8% of the block (top 3,498 of 50,457 cells, four partitions) | R15 (P7), `make slvt_share` |
+| Core clock at SS, partition | 941.17 ps, met in func and shift at SS and FF | setup +12.3 ps, hold +2.1 ps, every mode and corner | R16 (clean checkout of c003cb8), sign-off |
+| Core clock at SS, top | same | setup -63 ps func SS, hold -24 ps func FF (after the ECO) | R16 (Q5), sign-off |
+| APB and scan clocks | 100 MHz each, asynchronous | met in the partition's shift mode; top: shift hold -152 ps (presetn, APB inputs) | R16 |
+| Port budgets and skew | posting 470 ps, embedding 425 ps, results 375 ps, APB 5 ns; port registers within 47 ps | partition port skew 32.2 ps (R11); top 25.9 ps over 938 core port registers at SS | R11, R16 (Q5), sign-off clocks |
+| SLVT share | at most 32% of instances | 5.6% of the block (8,543 of 153,105 cells, four partitions) | R16 (Q5 with R11), `make slvt_share` |
 | Utilization at the start | 53% | partition 53.0%; top 42.8% (miss) | `make check_floorplan`, R15 |
 | Die area goals | partition 12,250 um², top 67,400 um² | partition 11,758 um²; top 70,303 um² (miss) | R11, R15 |
 | Channels | at most 12 um | 11.976 um | floorplan |
-| Layers | partition M1-M6, top M1-M7, M8/M9 power | partition passes on the routed layout | `make check_layout` |
+| Layers | partition M1-M6, top M1-M7, M8/M9 power | both levels pass on their routed layouts | `make check_layout`, R11, R16 (Q5) |
 | Scan chains | at most 800 flops | partition 588 (10 chains, stitched again by clock leaf; shift simulation passes all 10 on the final netlist); top 681 (10 chains; shift simulation passes all 50 chains of the block on the R15 (P7) netlists) | R11, R15, `make scan_sim` |
-| Keep-out | 30 x 30 um NE, no cells, no M1-M7 routing, no bump | no bump in it (VDD 28, VSS 21 bumps, each on a strap of its net) | top pdn stage |
+| Keep-out | 30 x 30 um NE, no cells, no M1-M7 routing, no bump | no cell, wire or bump pad in it (21 VDD and 31 VSS bumps, 15 feed points each, every one on a strap of its rail) | R16 (Q5), `make check_layout` |
 | Dense phase | 131,072 cycles x lanes (16,384 at 8) | 16,382 cycles | bench test=workload |
 | Query interval | within 2% of the dense phase | 16,468 cycles (1.0051) | bench test=workload |
 | Posting latency | at most 9 cycles | 7 cycles | `tests/latency_tb.sv` |
 | MAC lanes | 8 to 16 (8 or 16 divide 128) | 8 | R01 |
-| Static IR at 1.25 x virus power | 3% per rail (0.8% partition, 1.6% top at virus power) | partition 0.62% at SS at virus power (0.78% at 1.25 times); top 4.18% VDD and 5.05% VSS at SS at virus power; both levels at 1.25 times 5.99% VDD and 6.84% VSS (R15, P7) | sign-off ir, `make ir_scaled` |
-| Hot spots at virus power | 2.4% per 10 x 10 um window | VDD 4.03%, VSS 4.84% at the strip's NW corner (R15, P7) | `make hotspot` |
+| Static IR at 1.25 x virus power | 3% per rail (0.8% partition, 1.6% top at virus power) | partition 0.62% VDD, 0.42% VSS at virus power (R11); top 1.50% VDD, 1.35% VSS at virus power (R16, Q5, 113.3 mW); both levels at 1.25 times 2.65% VDD and 2.21% VSS, by linear scaling of the two sign-off reports | sign-off ir, `make ir_scaled` |
+| Hot spots at virus power | 2.4% per 10 x 10 um window | VDD 1.32%, VSS 1.16% in the worst windows, at the strip's NW corner; the top drops 0.4 to 0.9 mV at the partition pins | R16 (Q5 with R11), `make hotspot` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20, partition 27 of 30 and 18 of 20 | CI, R06 |
 
