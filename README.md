@@ -54,14 +54,21 @@ that measured it:
   -24.1 ps, and its detailed route ended with 180 violations in the
   strip after a restart on DRT-1231.
 
-Open, each in `signoff/pending` with its figure and cause:
+Sign-off of Q5 gives SIGNOFF FAIL. DRC, IR, port skew and the other
+items pass except those below, and levels and record, which failed only
+because the trial ran in a copy of the tree with R11's partition report
+and R10's figures on record. Open, each in `signoff/pending` with its
+figure and cause:
 
 - Die area 70,303 um² against 67,400 um², top utilization 42.8% against
   53%, from the taller strip (R15).
-- Top timing after the ECO (Q5): setup -63.1 ps on input ports behind
-  hold buffers, hold -24.1 ps; the ECO's detailed route leaves 180
-  violations.
-- Top sign-off on Q5 is recorded in run R16 (see the targets below).
+- Top timing after the ECO (Q5): setup -63 ps on the router's lanes and on
+  input ports behind hold buffers, hold -24 ps in the functional mode and
+  -152 ps in the shift mode at the APB inputs; 15 pins over the slew
+  limit; one clock pin at 165 ps of slew against 60 ps.
+- The ECO's detailed route ended with 180 violations after a restart on
+  DRT-1231, which leaves 3 shorts on M7 (routing and LVS).
+- Flat timing across both levels fails with the same top misses.
 
 RTL freeze was declared at commit f208bbf. The changes since then each name
 the report that called for them in their commit.
