@@ -487,11 +487,12 @@ insertion plus the leg to the partition pins, about 500 to 650 ps at SS.
 The first pass measured 828 ps (run R09). On the floorplan of run R15
 sign-off reads a mean of 599 ps at SS over the top's registers (trial
 P8), within the budget, with a skew of 164 ps. The registers beside the
-APB unit in the horizontal channel lie on a branch about 250 ps later than
+APB unit in the horizontal channel lay on a branch about 250 ps later than
 the mean, because the vertical channel had no rows for the tree's buffers,
-and one port register (lane_value[120]) lies 104 ps from the mean. The
-channel's rows now open after placement for the tree's buffers (section
-Wire budget).
+and one port register (lane_value[120]) lay 104 ps from the mean. With the
+channel's rows open to the tree's buffers after placement (section Wire
+budget), sign-off reads a mean of 558 ps at SS and every core port
+register within 25.9 ps of it (run R16, trial Q5).
 
 The SRAM clock pins are not left to the tree builder, which would give
 them a tree of their own: each joins the buffer of its own register tree,
