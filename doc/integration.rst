@@ -270,24 +270,23 @@ section Grid repair at the strip's west end). Sign-off feeds a bump at the
 15 points where its pad lies over the M9 straps of its rail, and
 rfe.bumps.toml lists those points in the block's coordinates.
 
-The block's power on the virus run is listed below. The four partition
-copies are included in the top's figure.
+The block's power on the virus run at SS (0.63 V, 100 C) is listed below.
+The four partition copies are included in the top's figure, each at its
+own sign-off figure.
 
-=====================  ============  ========  ================================
-Level                  Corner        Power     Run
-=====================  ============  ========  ================================
-``rfe``, whole block   TT, 0.70 V    131.9 mW  R10
-``rfe``, whole block   SS, 0.63 V    126.5 mW  SS rerun of R10
-``rfe_shard``, alone   TT, 0.70 V    23.3 mW   R08
-``rfe_shard``, alone   SS, 0.63 V    21.0 mW   SS rerun of R08
-=====================  ============  ========  ================================
+=====================  ========  =========================================
+Level                  Power     Run
+=====================  ========  =========================================
+``rfe``, whole block   113.3 mW  R16, trial Q5, with the R11 partition
+``rfe_shard``, alone   20.34 mW  R16, clean checkout of commit c003cb8
+=====================  ========  =========================================
 
-The SS figure of the block counts each partition copy at its typical 23.3
-mW. SRAM power is the specification's figure for each macro, so these are
+SRAM power is the specification's figure for each macro, so these are
 estimates. The static drop of the block is signed off at 3% a rail at 1.25
-times its virus power, measured from the bump positions. The first pass
-misses it (Banister-RFE power grid, section Measured drop). Drop in the
-package and in the bumps themselves is the chip's.
+times its virus power, measured from the bump pads. On trial Q5 both
+levels together reach 2.65% (VDD) and 2.21% (VSS) at 1.25 times
+(Banister-RFE power grid, section Grid repair at the strip's west end).
+Drop in the package and in the bumps themselves is the chip's.
 
 Keep-out and layers
 ===================
