@@ -297,6 +297,6 @@ the block, no routing on M1 to M7 and no bump. The block's M8 and M9 supply
 straps are not blocked there.
 
 The block routes signals on M1 to M7 and carries its power on M8 and M9
-over the whole die, and its LEF obstructs M1 to M7 over the core. The chip
-must not route across the block on M1 to M9. The block uses nothing above
-M9.
+over the whole die. Its LEF obstructs M1 to M7 over the whole die, but for
+a cut-out of two tracks around each signal pin. The chip must not route
+across the block on M1 to M9. The block uses nothing above M9.
