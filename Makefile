@@ -529,9 +529,7 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 
 # Each level builds at its own fixed thread count, since a stage repeats
-# exactly only at the same count. At eight threads the top's global router
-# stopped during repair on an edge usage of 65535 (GRT-0228, run R16); six
-# routed through.
+# exactly only at the same count
 PARTITION_THREADS ?= 4
 TOP_THREADS       ?= 6
 

@@ -208,6 +208,19 @@ with -6.1 ps and built its tree with hold +3.8 ps, but global routing read
 
   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (169, 364) usage=65535 limit=3900
 
-The top now builds at six threads, the count of Q5, and the rebuild was
-started again from placement. It had not finished when this record was
-written.
+The rebuild was started again with the top at six threads, the count of
+Q5. Placement and the tree gave the same figures as at eight threads
+(-6.1 ps, hold +3.8 ps), and global routing the same -290.2 ps, and repair
+stopped on the same GRT-0228. The thread count is therefore not the cause.
+Q5, which routed, differs from the rebuild in the partition's views: the
+rebuilt partition keeps its scan-in port buffers, and its timing views
+changed with them. The partition signed off again from that checkout
+(commit 0d7b31a). The cause of the router's failure is open; the route
+stage's incremental global route during repair is the next suspect, since
+the stage already falls back to a full global route when the incremental
+one stops at its end.
+
+A full detailed route of Q5's ECO database from its global route, the
+other remedy that the tool notes give for ECO routes, was started as a
+trial and had passed its first two rounds (24,879 and 6,316 violations)
+when this record was written.

@@ -25,10 +25,12 @@ The block is **not signed off**, and release 1.0 has not been made.
 
 The partition `rfe_shard` gives SIGNOFF PASS, 28 checks with the locked
 limits compared, from a clean checkout of commit c003cb8 (run R16): setup
-+12.3 ps, hold +2.1 ps and 20.34 mW at SS. That checkout's full
-`make signoff` stopped in the top's routing at eight threads (the global
-router failed on an edge usage of 65535, GRT-0228), and its rerun with the
-top at six threads was not finished when this state was committed.
++12.3 ps, hold +2.1 ps and 20.34 mW at SS, and again from the same
+checkout at commit 0d7b31a. That checkout's full `make signoff` stopped in
+the top's route stage, at eight threads and again at six: repair on
+global-route parasitics (-290 ps before repair) failed inside the global
+router on an edge usage of 65535 (GRT-0228). The cause is open, so no full
+run of the top from a clean checkout exists yet.
 
 The top's figures below come from run R16, trial Q5: the flow of commit
 89a881b at six threads on the R11 partition's views, with the partition
