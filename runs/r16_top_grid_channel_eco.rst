@@ -220,7 +220,7 @@ stage's incremental global route during repair is the next suspect, since
 the stage already falls back to a full global route when the incremental
 one stops at its end.
 
-A full detailed route of Q5's ECO database from its global route, the
-other remedy that the tool notes give for ECO routes, was started as a
-trial and had passed its first two rounds (24,879 and 6,316 violations)
-when this record was written.
+A full detailed route of Q5's ECO database, every signal wire removed and
+a fresh global route under it, was started as a trial and had passed its
+first two rounds (24,879 and 6,316 violations) when this record was
+written.
