@@ -173,6 +173,7 @@ Setup, func SS          -150 ps, 85 endpoints           -63 ps, 48 endpoints
 Hold, func FF           -26 ps                          -24 ps
 Hold, shift             -63 ps                          -152 ps at SS (presetn)
 Slew over 320 ps        205 pins                        15 pins
+Ports without buffer    3 (scan_in)                     none (passes)
 Port skew, core         104 ps                          25.9 ps (passes)
 Clock pin slew          passes                          165 ps at TT, 1 pin (60 ps)
 DRC markers             576                             none judged (passes)
