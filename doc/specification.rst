@@ -658,9 +658,11 @@ and the blockage is lifted once every cell stands legally outside the
 channel, so that the later repairs and the clock tree can buffer the
 150 um wires between the strip and the horizontal channel. Unbuffered, such a
 wire on M3 broke the slew limit and put the horizontal channel's registers
-about 200 ps late on the tree (run R15). The global router keeps 80% of M2
-and M3 in the channel beside the partitions from those wires, which leaves
-the buffers' pin access and sends the long wires to M5 and M7. A blockage
+about 200 ps late on the tree (run R15). The global router keeps 80% of M3
+in the channel beside the partitions from those wires, which leaves the
+buffers' pin access and sends the long wires to M5 and M7. The same
+setting on M2 took the router's capacity below zero under the channel's
+taps and stopped repair in the router (run R16). A blockage
 lifted right after global placement let legalization move 44 APB
 registers into the channel (run R16, trial Q2), and one held to the end
 of placement left repair buffers that could not be legalized (trial Q5).

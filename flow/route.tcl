@@ -66,19 +66,29 @@ report_stage_timing 7_route.global
 # Repair on global-route parasitics is skipped where congestion leaves
 # them meaningless (route_repair 0), hold repair included
 global_route -start_incremental
+set incremental 1
 if {![info exists route_repair] || $route_repair} {
-  repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
-  repair_timing -setup -repair_tns 100
+  # The incremental router stopped the top's setup repair on an edge usage
+  # of 65535 (GRT-0228, run R16). Repair then ends where it stopped, the
+  # route is made again in full, and the ECO stage finishes the repair.
+  if {[catch {
+    repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+    repair_timing -setup -repair_tns 100
 
-  # The platform bars every fractional-drive cell, the hold buffers (HB)
-  # among them. Each of those gives several plain buffers' delay in one cell.
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+    # The platform bars every fractional-drive cell, the hold buffers (HB)
+    # among them. Each of those gives several plain buffers' delay in one cell.
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+  } message]} {
+    puts "flow: route: repair stopped ($message)"
+    set incremental 0
+  }
 }
 detailed_placement
 # The incremental router can stop on overflow that it will not leave
 # (GRT-0232, run R15); a full global route then takes the repaired netlist
-if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/7_route.incremental.congestion.rpt} message]} {
+if {!$incremental || [catch {global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build_dir/7_route.incremental.congestion.rpt} message]} {
   puts "flow: route: incremental global route stopped ($message), routed again in full"
   global_route -congestion_iterations $route_iterations -allow_congestion -verbose \
     -congestion_report_file $build_dir/7_route.incremental.congestion.rpt

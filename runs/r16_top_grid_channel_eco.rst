@@ -76,7 +76,8 @@ placement blockage holds them back from global placement and the first
 legalization. The blockage is then lifted, so that repair and the tree
 buffer the crossing wires there. In Q5 the channel held 9 repair buffers
 after placement and 17 clock buffers after the tree, and no logic. The
-global router keeps 80% of M2 and M3 in the channel for the buffers' pins.
+global router kept 80% of M2 and M3 in the channel for the buffers' pins
+in Q5, and keeps 80% of M3 alone since (below).
 
 ECO stage
 ---------
@@ -220,6 +221,18 @@ changed with them. The partition signed off again from that checkout
 stage's incremental global route during repair is the next suspect, since
 the stage already falls back to a full global route when the incremental
 one stops at its end.
+
+The route logs of Q5 and of the rebuild carry 483 warnings that Q1 and R15
+do not::
+
+  [WARNING GRT-0113] Underflow in reduce: cap, reducedCap: 0, 65534
+
+Capacity went below zero where the 80% adjustment of M2 met the channel's
+taps, which Q1 did not have, and the value 65534 is the same wrap-around
+as the 65535 of the failure. A global route of the rebuild's tree database
+with the adjustment on M3 alone, with 100% on M2 and M3, and with none,
+gave no such warning in each case, so the flow now holds back M3 alone.
+Repair on that setting has not been run yet.
 
 A full detailed route of Q5's ECO database, every signal wire removed and
 a fresh global route under it, was started as a trial and had passed its

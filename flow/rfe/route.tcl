@@ -17,6 +17,8 @@ set route_repair 1
 # long wires between the strip and the horizontal channel (run R15)
 set route_slew_margin 20
 
-# Channel layers held back from long wires between partitions
-set channel_layers           {M2 M3}
+# Channel layers held back from long wires between partitions. M2 stays
+# open: an adjustment there took capacity below zero under the channel's
+# taps (GRT-0113), and repair later stopped in the router (GRT-0228, run R16).
+set channel_layers           {M3}
 set channel_layer_adjustment 0.8
