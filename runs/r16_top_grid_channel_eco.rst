@@ -232,7 +232,11 @@ taps, which Q1 did not have, and the value 65534 is the same wrap-around
 as the 65535 of the failure. A global route of the rebuild's tree database
 with the adjustment on M3 alone, with 100% on M2 and M3, and with none,
 gave no such warning in each case, so the flow now holds back M3 alone.
-Repair on that setting has not been run yet.
+Repair on that setting has not been run yet. The route stage also goes on
+with a full global route when repair stops inside the router: rerun on the
+rebuild's tree database with the old setting (trial R1), repair stopped on
+GRT-0228 as before and the full global route followed. Its detailed route
+had not ended when this record was written.
 
 A full detailed route of Q5's ECO database, every signal wire removed and
 a fresh global route under it, was started as a trial and had passed its

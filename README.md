@@ -29,8 +29,12 @@ limits compared, from a clean checkout of commit c003cb8 (run R16): setup
 checkout at commit 0d7b31a. That checkout's full `make signoff` stopped in
 the top's route stage, at eight threads and again at six: repair on
 global-route parasitics (-290 ps before repair) failed inside the global
-router on an edge usage of 65535 (GRT-0228). The cause is open, so no full
-run of the top from a clean checkout exists yet.
+router on an edge usage of 65535 (GRT-0228). The likely cause is the 80%
+adjustment of M2 in the vertical channel, which took the router's capacity
+below zero under the channel's taps (GRT-0113). The flow now holds back M3
+alone, which routes without that warning, and goes on with a full route
+when repair stops inside the router. Neither has been through a full top
+run yet, so no full run of the top from a clean checkout exists.
 
 The top's figures below come from run R16, trial Q5: the flow of commit
 89a881b at six threads on the R11 partition's views, with the partition
