@@ -98,7 +98,7 @@ The table compares the requirements' targets with what has been measured.
 | Die area goals | partition 12,250 um², top 67,400 um² | partition 11,758 um²; top 70,303 um² (miss) | R11, R15 |
 | Channels | at most 12 um | 11.976 um | floorplan |
 | Layers | partition M1-M6, top M1-M7, M8/M9 power | both levels pass on their routed layouts | `make check_layout`, R11, R16 (Q5) |
-| Scan chains | at most 800 flops | partition 588 (10 chains, stitched again by clock leaf; shift simulation passes all 10 on the final netlist); top 681 (10 chains; shift simulation passes all 50 chains of the block on the R15 (P7) netlists) | R11, R15, `make scan_sim` |
+| Scan chains | at most 800 flops | partition 588 (10 chains, stitched again by clock leaf; shift simulation passes all 10 on the final netlist); top 681 (10 chains; shift simulation passes all 50 chains of the block on the netlists of R16 (Q5) and R11) | R11, R16, `make scan_sim` |
 | Keep-out | 30 x 30 um NE, no cells, no M1-M7 routing, no bump | no cell, wire or bump pad in it (21 VDD and 31 VSS bumps, 15 feed points each, every one on a strap of its rail) | R16 (Q5), `make check_layout` |
 | Dense phase | 131,072 cycles x lanes (16,384 at 8) | 16,382 cycles | bench test=workload |
 | Query interval | within 2% of the dense phase | 16,468 cycles (1.0051) | bench test=workload |
