@@ -190,7 +190,8 @@ The levels check failed in that copy of the tree only, because the R11
 report named older top RTL files. The own checks on Q5 with R11: the
 hot-spot scan passes (1.32% VDD, 1.16% VSS), IR at 1.25 times passes
 (2.65%, 2.21%), the layout check passes every rule but the utilization
-target, and flat timing fails with the top's own misses (setup -63 ps,
+target, the scan shift simulation passes all 50 chains, the SLVT share is
+5.6%, and flat timing fails with the top's own misses (setup -63 ps,
 hold -24 ps in the functional mode and -162 ps in the shift mode).
 
 Two causes remain at the top. The input ports carry hold buffers at the
