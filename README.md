@@ -137,8 +137,9 @@ exactly only at a fixed count. `make signoff` builds the partition at 4
 threads and the top at 6 (`PARTITION_THREADS`, `TOP_THREADS`). `build/` may be a link to a cache folder.
 `make ci` took 8.1 to 8.9 minutes on clean checkouts of commits 64a5de2 and
 864fd37 at `THREADS=8`, about 9 minutes on one of 21a238d at `THREADS=8`,
-16 minutes on one of f92a653 at `THREADS=4` beside three flow runs, and 25
-minutes on one of c53c398 at `THREADS=4` beside two flow runs.
+16 minutes on one of f92a653 at `THREADS=4` beside three flow runs, 25
+minutes on one of c53c398 at `THREADS=4` beside two flow runs, and 12
+minutes on one of fbc8793 at `THREADS=8` beside a partition route.
 
 ## Tools
 
