@@ -93,14 +93,14 @@ set_input_delay {*}$apb_edge 0 [get_ports presetn]
 # rst_n is asynchronous and reaches only the first stage of the core reset
 # synchronizer: bound its delay to one core period and leave hold to the
 # synchronizer
-set_max_delay 941.17 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+set_max_delay 941.17 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks {core_clk apb_clk}]
+set_false_path -hold -from [get_ports rst_n] -to [get_clocks {core_clk apb_clk}]
 
 # presetn is asynchronous and reaches only the first stage of the APB reset
 # synchronizer: bound its delay to one core period and leave hold to the
 # synchronizer
-set_max_delay 941.17 -ignore_clock_latency -from [get_ports presetn]
-set_false_path -hold -from [get_ports presetn]
+set_max_delay 941.17 -ignore_clock_latency -from [get_ports presetn] -to [get_clocks {core_clk apb_clk}]
+set_false_path -hold -from [get_ports presetn] -to [get_clocks {core_clk apb_clk}]
 
 # --------------------------------------------------------------------------
 # APB and core crossings
@@ -131,3 +131,20 @@ set_input_delay {*}$scan_edge -max $tester_budget $scan_inputs
 set_input_delay {*}$scan_edge -min 0 $scan_inputs
 set_output_delay {*}$scan_edge -max $tester_budget $scan_outputs
 set_output_delay {*}$scan_edge -min 0 $scan_outputs
+
+# --------------------------------------------------------------------------
+# Functional ports on scan_clk
+# --------------------------------------------------------------------------
+
+# The shift mode times every other port against scan_clk at the core tree's
+# mean as well, with the tester's budget, and there the resets are timed
+# like data. The APB registers hang on a root that is delayed by about
+# 250 ps at SS to meet their core-side partners, so the APB inputs and
+# presetn need hold delay in the shift mode alone (run R16: -152 ps at
+# presetn, -106 ps at pwdata); these delays give hold repair that view.
+set other_inputs [get_ports {rst_n presetn post*_data* post*_valid post*_last emb*_data* emb*_valid emb*_last res_ready paddr* psel penable pwrite pwdata* pstrb*}]
+set other_outputs [get_ports {post*_ready emb*_ready res_data* res_valid res_last prdata* pready pslverr}]
+set_input_delay {*}$scan_edge -max $tester_budget -add_delay $other_inputs
+set_input_delay {*}$scan_edge -min 0 -add_delay $other_inputs
+set_output_delay {*}$scan_edge -max $tester_budget -add_delay $other_outputs
+set_output_delay {*}$scan_edge -min 0 -add_delay $other_outputs
