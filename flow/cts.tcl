@@ -503,6 +503,74 @@ puts [format "flow: cts: %d port registers, %d moved to a leaf nearer the mean, 
   [llength $port_insts] $moved [lindex $spread 0] [lindex $spread end] $mean_arrival]
 
 # --------------------------------------------------------------------------
+# Registers on a slow clock edge
+# --------------------------------------------------------------------------
+
+# The tree builder can hang a register on an upper-level net whose wire
+# crosses a partition: in run R16 lane_value[104] hung on a 150 um branch
+# from the strip down to the horizontal channel, with a 165 ps edge at TT
+# against sign-off's 60 ps. A register whose clock edge is slower than the
+# limit at placement estimates moves to the nearest leaf of its own tree
+# within reach, at a like arrival.
+if {[info exists clock_pin_slew_limit]} {
+  estimate_parasitics -placement
+  set slow_pins {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $clock_pin_slew_limit} {
+      lappend slow_pins [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    }
+  }
+  set slow_moved 0
+  foreach entry $slow_pins {
+    lassign $entry pin_name arrival
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [pin_by_name $pin_name]]]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set root [leaf_root [$clock_pin getNet]]
+    if {![dict exists $root_leaves [$root getName]]} {
+      dict set root_leaves [$root getName] [tree_leaves $root]
+    }
+    lassign [$inst getLocation] pin_x pin_y
+    set best Inf
+    set choice {}
+    foreach leaf [dict get $root_leaves [$root getName]] {
+      lassign $leaf net x y leaf_arrival
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+      if {$net eq [$clock_pin getNet] || $distance > $port_clock_reach ||
+          ([dict exists $leaf_loads $net] && [dict get $leaf_loads $net] >= $port_clock_loads)} {
+        continue
+      }
+      set cost [expr {abs($leaf_arrival - $arrival) + $port_clock_distance_cost * $distance}]
+      if {$cost < $best} {
+        set best $cost
+        set choice $net
+      }
+    }
+    if {$choice ne ""} {
+      $clock_pin disconnect
+      $clock_pin connect $choice
+      dict incr leaf_loads $choice
+      incr slow_moved
+    } else {
+      puts "flow: cts: no leaf within reach of $pin_name"
+    }
+  }
+  estimate_parasitics -placement
+  set worst 0.0
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  puts [format "flow: cts: %d registers over the %.0f ps clock edge limit, %d moved to a near leaf, slowest edge now %.1f ps" \
+    [llength $slow_pins] $clock_pin_slew_limit $slow_moved $worst]
+}
+
+# --------------------------------------------------------------------------
 # Scan chains by leaf
 # --------------------------------------------------------------------------
 

@@ -20,6 +20,11 @@ set port_clock_reach         20
 set port_clock_loads         3
 set port_clock_distance_cost 0.5
 
+# A register whose clock edge is slower than this at placement estimates
+# (ps, slow corner) moves to the nearest leaf: sign-off allows 60 ps at TT,
+# and the edge is slower at SS
+set clock_pin_slew_limit 60
+
 # The APB tree is two levels deep and the core tree ten. Both carry
 # scan_clk in shift mode, so the APB root is delayed to the core's mean
 # arrival by a chain of buffers of about this delay each (ps).
