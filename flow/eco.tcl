@@ -93,155 +93,238 @@ foreach lib [[ord::get_db] getLibs] {
 remove_fillers
 
 # --------------------------------------------------------------------------
-# Extraction and timing before
+# Extraction
 # --------------------------------------------------------------------------
 
-# Repair re-estimates the nets that it touches from placement: the stored
-# guides no longer reach every pin after detailed routing, and trees built
-# on them stop repair (RSZ-0074). Estimates come first, as they replace all
-# parasitics, and extraction then replaces them on every net.
-estimate_parasitics -placement
+# Parasitics of every net from extraction, timing reported under a name
+proc extract_and_report {name} {
+  global build_dir kit
+  # Repair re-estimates the nets that it touches from placement: the stored
+  # guides no longer reach every pin after detailed routing, and trees built
+  # on them stop repair (RSZ-0074). Estimates come first, as they replace all
+  # parasitics, and extraction then replaces them on every net.
+  estimate_parasitics -placement
 
-# Extraction rewrites the wires of every net, and the detailed router then
-# found 11,089 untouched nets open and crashed. A copy of the routed wires
-# is kept and put back once the parasitics are read.
-set wire_copies {}
-foreach net [[block] getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set copy [odb::dbWire_create [block] 0]
-    $copy append $wire
-    lappend wire_copies $net $copy
+  # Extraction rewrites the wires of every net, and the detailed router then
+  # found 11,089 untouched nets open and crashed. A copy of the routed wires
+  # is kept and put back once the parasitics are read.
+  set wire_copies {}
+  foreach net [[block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set copy [odb::dbWire_create [block] 0]
+      $copy append $wire
+      lappend wire_copies $net $copy
+    }
   }
-}
 
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $build_dir/7_eco.before.spef
-read_spef -corner slow $build_dir/7_eco.before.spef
-read_spef -corner fast $build_dir/7_eco.before.spef
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  read_spef -corner slow $build_dir/$name.spef
+  read_spef -corner fast $build_dir/$name.spef
 
-foreach {net copy} $wire_copies {
-  odb::dbWire_destroy [$net getWire]
-  $copy attach $net
-}
-
-report_stage_timing 7_eco.before
-puts "flow: 7_eco.before: [sta::max_slew_violation_count] slew violators"
-
-# --------------------------------------------------------------------------
-# Repair
-# --------------------------------------------------------------------------
-
-# The router follows every edit from here on
-global_route -start_incremental
-set instances_before [instance_masters]
-set nets_before [net_pins]
-
-repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
-# Buffer removal merges the routes of two nets, and the stored guides of a
-# routed block miss pins (GRT-0703), so repair keeps every buffer
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
-
-# The platform bars every fractional-drive cell, the hold buffers (HB)
-# among them. Each of those gives several plain buffers' delay in one cell.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
-
-report_stage_timing 7_eco.repaired
-
-# --------------------------------------------------------------------------
-# Legalize new and resized cells
-# --------------------------------------------------------------------------
-
-# Cells that repair left alone are locked, so that legalization moves only
-# the new and resized ones; cells fixed before keep their status.
-set locked {}
-set added 0
-set resized 0
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $instances_before $name]} {
-    incr added
-  } elseif {[[$inst getMaster] getName] ne [dict get $instances_before $name]} {
-    incr resized
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  foreach {net copy} $wire_copies {
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
   }
-}
-set removed [expr {[dict size $instances_before] + $added - [llength [[block] getInsts]]}]
-puts "flow: eco: $added cells added, $resized resized, $removed removed"
 
-# New and resized cells keep a site clear on each side, so that they take
-# no pin access from the routed cells beside them
-set changed {}
-foreach inst [[block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend changed [$inst getName]
-  }
-}
-if {[llength $changed]} {
-  set_placement_padding -instances [lmap name $changed {sta::find_instance $name}] -left 1 -right 1
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  report_stage_timing $name
+  puts "flow: $name: [sta::max_slew_violation_count] slew violators"
 }
 
-# --------------------------------------------------------------------------
-# Incremental route
-# --------------------------------------------------------------------------
-
-# A net whose pins changed or moved loses its wires, and only such nets are
-# routed again; the detailed router keeps every net that still has wires.
-set nets_after [net_pins]
-set rerouted 0
-dict for {name pins} $nets_after {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
-    set wire [[[block] findNet $name] getWire]
+# Detailed route of every net without wires. The router can stop on a pin of
+# an untouched net that has lost its access point among the new cells
+# (DRT-1231): that net loses its wires too, and the route starts again.
+# Returns the number of violations left.
+proc eco_detailed_route {iterations} {
+  global build_dir
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeFileBegin $build_dir/7_eco.route.log
+    set failed [catch {detailed_route -droute_end_iter $iterations -output_drc $build_dir/7_eco.drc.rpt \
+      -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} {
+      break
+    }
+    set handle [open $build_dir/7_eco.route.log]
+    set route_log [read $handle]
+    close $handle
+    if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+      error $message
+    }
+    set iterm [[block] findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error $message
+    }
+    set wire [[$iterm getNet] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr rerouted
+    puts "flow: eco: [[$iterm getNet] getName] routed again after DRT-1231 at $pin_name"
   }
+  set handle [open $build_dir/7_eco.drc.rpt]
+  set count [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+  return $count
 }
-puts "flow: eco: $rerouted nets to route again"
 
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/7_eco.congestion.rpt
-report_congestion 7_eco
-write_db $build_dir/7_eco.global.odb
+# Signal nets named in the router's violation report, as the database names
+# them (brackets keep their backslashes)
+proc violation_nets {} {
+  global build_dir
+  set handle [open $build_dir/7_eco.drc.rpt]
+  set text [read $handle]
+  close $handle
+  set names {}
+  foreach {- sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
+    foreach source $sources {
+      if {[regexp {^net:(.*)$} $source -> name]} {
+        lappend names $name
+      }
+    }
+  }
+  set nets {}
+  foreach name [lsort -unique $names] {
+    set net [[block] findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
 
-set_routing_layers -signal M2-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-# The router can stop on a pin of an untouched net that has lost its access
-# point among the new cells (DRT-1231). That net loses its wires too, and
-# the route starts again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeFileBegin $build_dir/7_eco.route.log
-  set failed [catch {detailed_route -droute_end_iter $detail_route_iterations -output_drc $build_dir/7_eco.drc.rpt \
-    -verbose 1} message]
-  utl::teeFileEnd
-  if {!$failed} {
+# --------------------------------------------------------------------------
+# Rounds of repair and incremental route
+# --------------------------------------------------------------------------
+
+# A level without these settings makes one round and routes as its route
+# stage. A second round repairs what the new wires of the first changed:
+# on Q5's routed database one round took hold from -7.0 ps at its repair to
+# -14.7 ps once routed (trial E3).
+if {![info exists eco_route_iterations]} {
+  set eco_route_iterations $detail_route_iterations
+}
+if {![info exists eco_cleanup_rounds]} {
+  set eco_cleanup_rounds 0
+}
+if {![info exists eco_rounds]} {
+  set eco_rounds 1
+}
+
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  extract_and_report 7_eco.round$round
+  if {$round > 1 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 &&
+      [sta::max_slew_violation_count] == 0} {
     break
   }
-  set handle [open $build_dir/7_eco.route.log]
-  set route_log [read $handle]
-  close $handle
-  if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-    error $message
+
+  # Repair
+
+  # The router follows every edit from here on
+  global_route -start_incremental
+  set instances_before [instance_masters]
+  set nets_before [net_pins]
+
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+  # Buffer removal merges the routes of two nets, and the stored guides of a
+  # routed block miss pins (GRT-0703), so repair keeps every buffer
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal
+
+  # The platform bars every fractional-drive cell, the hold buffers (HB)
+  # among them. Each of those gives several plain buffers' delay in one cell.
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+
+  report_stage_timing 7_eco.round$round.repaired
+
+  # Legalize new and resized cells
+
+  # Cells that repair left alone are locked, so that legalization moves only
+  # the new and resized ones; cells fixed before keep their status.
+  set locked {}
+  set added 0
+  set resized 0
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $instances_before $name]} {
+      incr added
+    } elseif {[[$inst getMaster] getName] ne [dict get $instances_before $name]} {
+      incr resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  set iterm [[block] findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error $message
+  set removed [expr {[dict size $instances_before] + $added - [llength [[block] getInsts]]}]
+  puts "flow: eco: round $round: $added cells added, $resized resized, $removed removed"
+
+  # New and resized cells keep a site clear on each side, so that they take
+  # no pin access from the routed cells beside them
+  set changed {}
+  foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend changed [$inst getName]
+    }
   }
-  set wire [[$iterm getNet] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {[llength $changed]} {
+    set_placement_padding -instances [lmap name $changed {sta::find_instance $name}] -left 1 -right 1
   }
-  puts "flow: eco: [[$iterm getNet] getName] routed again after DRT-1231 at $pin_name"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Incremental route
+
+  # A net whose pins changed or moved loses its wires, and only such nets are
+  # routed again; the detailed router keeps every net that still has wires.
+  set nets_after [net_pins]
+  set rerouted 0
+  dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+      set wire [[[block] findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
+    }
+  }
+  puts "flow: eco: round $round: $rerouted nets to route again"
+
+  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/7_eco.round$round.congestion.rpt
+  report_congestion 7_eco.round$round
+  write_db $build_dir/7_eco.round$round.global.odb
+
+  # The first route stops early where search and repair stalls, and the
+  # cleanups below take over
+  set_routing_layers -signal M2-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+  set violations [eco_detailed_route $eco_route_iterations]
+  puts "flow: eco: round $round: $violations detailed route violations"
+
+  # Search and repair stalls where the changed nets crowd the strip (trial Q5:
+  # 180 violations from the second to the 64th iteration). The nets named in
+  # the violations lose their wires and get new guides around the crowded
+  # spots, and the router runs again (on Q5's database: 144 nets, 0 left in
+  # six iterations).
+  for {set cleanup 1} {$violations > 0 && $cleanup <= $eco_cleanup_rounds} {incr cleanup} {
+    set nets [violation_nets]
+    if {![llength $nets]} {
+      break
+    }
+    set_routing_layers -signal M2-$guide_layer -clock $min_clock_layer-$guide_layer
+    global_route -start_incremental
+    foreach net $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental -allow_congestion
+    set_routing_layers -signal M2-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+    set violations [eco_detailed_route $detail_route_iterations]
+    puts "flow: eco: round $round: cleanup $cleanup, [llength $nets] nets routed again, $violations detailed route violations"
+  }
 }
-set handle [open $build_dir/7_eco.drc.rpt]
-puts "flow: eco: [regexp -all -line {^\s*violation type} [read $handle]] detailed route violations"
-close $handle
 
 # --------------------------------------------------------------------------
 # Fill and database

@@ -10,6 +10,15 @@ set min_clock_layer         M4
 set route_iterations        10
 set detail_route_iterations 64
 
+# The ECO's first detailed route stalled at 180 violations from its second
+# to its 64th iteration (run R16, trial Q5): it stops after 12, and up to
+# three rounds route the nets named in the violations again
+set eco_route_iterations 12
+set eco_cleanup_rounds   3
+
+# A second round of repair and route on the first round's extraction
+set eco_rounds 2
+
 # Repair of slew, capacitance, setup and hold on global-route parasitics
 set route_repair 1
 
