@@ -570,13 +570,15 @@ handoff:
 	cp build/rfe_shard/9_abstract.lef $(HANDOFF)/rfe_shard/rfe_shard.lef
 	for corner in SS TT FF; do cp build/rfe_shard/9_abstract_$$corner.lib $(HANDOFF)/rfe_shard/rfe_shard_$$corner.lib; done
 	cp build/rfe_shard/8_final.v $(HANDOFF)/rfe_shard/rfe_shard.v
-	cp build/rfe_shard/8_final.spef $(HANDOFF)/rfe_shard/rfe_shard.spef
+	for corner in SS TT FF; do cp build/signoff/rfe_shard/parasitics/$$corner.spef $(HANDOFF)/rfe_shard/rfe_shard_$$corner.spef || \
+	  { echo "handoff: no $$corner parasitics of rfe_shard, run its sign-off first"; exit 1; }; done
 	cp constraints/rfe_shard.func.sdc constraints/rfe_shard.shift.sdc $(HANDOFF)/rfe_shard/
 	cp build/rfe/8_final.gds $(HANDOFF)/rfe/rfe.gds
 	cp build/rfe/9_abstract.lef $(HANDOFF)/rfe/rfe.lef
 	for corner in SS TT FF; do cp build/rfe/9_abstract_$$corner.lib $(HANDOFF)/rfe/rfe_$$corner.lib; done
 	cp build/rfe/8_final.v $(HANDOFF)/rfe/rfe.v
-	cp build/rfe/8_final.spef $(HANDOFF)/rfe/rfe.spef
+	for corner in SS TT FF; do cp build/signoff/rfe/parasitics/$$corner.spef $(HANDOFF)/rfe/rfe_$$corner.spef || \
+	  { echo "handoff: no $$corner parasitics of rfe, run its sign-off first"; exit 1; }; done
 	cp constraints/rfe.func.sdc constraints/rfe.shift.sdc $(HANDOFF)/rfe/
 	cp flow/rfe/grid.tcl flow/rfe/pdn.tcl signoff/rfe.bumps.toml $(HANDOFF)/rfe/
 	cp flow/rfe_shard/grid.tcl flow/rfe_shard/pdn.tcl $(HANDOFF)/rfe_shard/

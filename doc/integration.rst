@@ -77,12 +77,14 @@ activity of a level are missing. The checks named below are those that ``make si
        and structure at each level. ``make scan_sim SCAN_STAGE=8_final`` at
        both levels, ``make flat_timing`` and ``make slvt_share``.
    * - SPEF
-     - rfe/rfe.spef, rfe_shard/rfe_shard.spef
-     - Final stage. The kit has one set of extraction rules, so one SPEF of
-       each level serves SS, TT and FF.
-     - Read only by the abstract stage. Sign-off extracts each level again
-       with the same rules for its timing, and flat timing reads sign-off's
-       files.
+     - rfe/rfe_SS.spef, _TT.spef, _FF.spef, and rfe_shard/rfe_shard_SS.spef,
+       _TT.spef, _FF.spef
+     - Sign-off's extraction of the final layout at each corner, the files
+       its timing read. The kit has one set of extraction rules, so the
+       three files of a level hold the same parasitics.
+     - Sign-off timing at each corner and ``make flat_timing``, which read
+       these files. The final stage's own SPEF, from the same rules, is
+       read only by the abstract stage.
    * - SDC
      - rfe.func.sdc, rfe.shift.sdc, rfe_shard.func.sdc,
        rfe_shard.shift.sdc
@@ -120,8 +122,7 @@ activity of a level are missing. The checks named below are those that ``make si
      - Drawn, not judged. The drop itself is judged by sign-off ir at each
        level. The maps fail only on missing or unreadable input.
    * - Hot-spot map
-     - Not gathered: build/hotspot/VDD.combined.png, VSS.combined.png and
-       the window maps beside them
+     - VDD.combined.png, VSS.combined.png and the window maps beside them
      - ``make hotspot``, from both levels' ir output and DEF.
      - The scan itself: every 10 x 10 um window and every pin of the
        combined drop against 2.4% of 0.63 V. ``make hotspot_test`` holds
@@ -130,8 +131,8 @@ activity of a level are missing. The checks named below are those that ``make si
 The kit's SRAMs have no layout, so the GDS holds the SRAM instances
 (``fakeram7_64x256``, ``fakeram_256x64``, ``fakeram_256x128`` and
 ``fakeregfile_64x64``) as empty cells. The sum of both levels' drop at 1.25
-times virus power is not yet made by any make target (Banister-RFE power
-grid, section IR budget).
+times virus power is made by ``make ir_scaled`` from the two sign-off
+reports (Banister-RFE power grid, section IR budget).
 
 Each Liberty file is written in a session that loads only its own corner,
 so that no view carries the delays of the slow corner. The partition's

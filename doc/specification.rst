@@ -494,6 +494,17 @@ channel's rows open to the tree's buffers after placement (section Wire
 budget), sign-off reads a mean of 558 ps at SS and every core port
 register within 25.9 ps of it (run R16, trial Q5).
 
+The tree builder places its upper levels at the sinks' centroids, in the
+strip, and reaches the registers of the horizontal channel over wires of
+about 150 um that run round the north partitions, which have no buffer
+site. One such net hung a port register directly on a level-six wire, with
+a 165 ps edge at TT against sign-off's 60 ps (run R16). At the top, a
+register whose edge is slower than 60 ps at placement estimates (SS)
+moves to the nearest leaf of its own tree within 20 um. The same wires
+feed seven leaf buffers of the channel at 326 to 347 ps, over the 320 ps
+slew limit (run R17); a planned trunk down the vertical channel would
+split them and is not built.
+
 The SRAM clock pins are not left to the tree builder, which would give
 them a tree of their own: each joins the buffer of its own register tree,
 within 30 um of the pin, whose arrival lies nearest 40 ps ahead of the mean
@@ -508,7 +519,11 @@ to the mean left hold buffers on the crossings in the shift mode that broke
 their 941 ps limit in the functional mode (run R15). After the tree the scan chains are stitched again with the
 flops of each leaf side by side, so that a shift step mostly stays on one
 leaf. Hold is repaired at the FF corner in both modes with a margin of
-8 ps in a partition and 10 ps at the top.
+8 ps in a partition and 10 ps at the top. In the shift mode every top
+port is timed against scan_clk at the core tree's mean, so presetn and the
+APB inputs reach registers on the delayed APB root about 250 ps after the
+reference edge; the flow's constraints carry that view too, and hold
+repair pads those inputs (run R17).
 
 ``rst_n`` and ``presetn`` each pass a two-register synchronizer
 (``rfe_reset_sync``) on their own root clock, and its output is forced
