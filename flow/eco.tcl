@@ -220,20 +220,33 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # Repair
 
-  # The router follows every edit from here on
+  # The router follows every edit from here on, with the guide layer above
+  # the top signal layer, as in the route stage
+  set_routing_layers -signal M2-$guide_layer -clock $min_clock_layer-$guide_layer
   global_route -start_incremental
   set instances_before [instance_masters]
   set nets_before [net_pins]
 
-  repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
-  # Buffer removal merges the routes of two nets, and the stored guides of a
-  # routed block miss pins (GRT-0703), so repair keeps every buffer
-  repair_timing -setup -repair_tns 100 -skip_buffer_removal
+  # The incremental router can stop repair on congestion that it will not
+  # leave (GRT-0232, route stage of the clean checkout in run R17). Repair
+  # then ends where it stopped, and the changed nets take their guides from
+  # a full global route below.
+  set incremental 1
+  if {[catch {
+    repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+    # Buffer removal merges the routes of two nets, and the stored guides of
+    # a routed block miss pins (GRT-0703), so repair keeps every buffer
+    repair_timing -setup -repair_tns 100 -skip_buffer_removal
 
-  # The platform bars every fractional-drive cell, the hold buffers (HB)
-  # among them. Each of those gives several plain buffers' delay in one cell.
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+    # The platform bars every fractional-drive cell, the hold buffers (HB)
+    # among them. Each of those gives several plain buffers' delay in one
+    # cell.
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+  } message]} {
+    puts "flow: eco: round $round: repair stopped ($message)"
+    set incremental 0
+  }
 
   report_stage_timing 7_eco.round$round.repaired
 
@@ -291,7 +304,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   puts "flow: eco: round $round: $rerouted nets to route again"
 
-  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/7_eco.round$round.congestion.rpt
+  # Nets that keep their wires keep them through a full global route too
+  if {!$incremental || [catch {global_route -end_incremental -allow_congestion \
+      -congestion_report_file $build_dir/7_eco.round$round.congestion.rpt} message]} {
+    puts "flow: eco: round $round: incremental global route stopped ($message), guides made again in full"
+    global_route -congestion_iterations $route_iterations -allow_congestion \
+      -congestion_report_file $build_dir/7_eco.round$round.congestion.rpt
+  }
   report_congestion 7_eco.round$round
   write_db $build_dir/7_eco.round$round.global.odb
 
@@ -319,7 +338,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         odb::dbWire_destroy $wire
       }
     }
-    global_route -end_incremental -allow_congestion
+    if {[catch {global_route -end_incremental -allow_congestion} message]} {
+      puts "flow: eco: round $round: incremental global route stopped ($message), guides made again in full"
+      global_route -congestion_iterations $route_iterations -allow_congestion
+    }
     set_routing_layers -signal M2-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
     set violations [eco_detailed_route $detail_route_iterations]
     puts "flow: eco: round $round: cleanup $cleanup, [llength $nets] nets routed again, $violations detailed route violations"
