@@ -282,7 +282,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {[llength $changed]} {
     set_placement_padding -instances [lmap name $changed {sta::find_instance $name}] -left 1 -right 1
   }
-  detailed_placement
+  # Repair can put a wire buffer over a partition, more rows from a free
+  # site than the legalizer's default search (DPL-0036 at wire17267, clean
+  # checkout of run R17): allow the place stage's longer move then
+  if {[catch {detailed_placement}]} {
+    puts "flow: eco: round $round: legalization retried with a wider search"
+    detailed_placement -max_displacement {5000 1000}
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
