@@ -44,6 +44,9 @@ R15    459b23a     rfe_shard  sign-off    +11.2    0         +3.7     0         
 R16    89a881b     rfe        sign-off    -63      -586      -152     0         0        6,538     r16_top_grid_channel_eco.rst (trial Q5 after the ECO, SIGNOFF FAIL)
 R16    c003cb8     rfe_shard  sign-off    +12.3    0         +2.1     0         0        6,857     r16_top_grid_channel_eco.rst (clean checkout, SIGNOFF PASS)
 R16    c003cb8     rfe        global rt.  -290.2   -78,307   -44.7    0         not run  n.r.      r16_top_grid_channel_eco.rst (clean checkout, 8 threads, GRT-0228)
+R17    <e641809    rfe        ECO         -62.7    -422      -9.9     0         not run  n.r.      r17_eco_rounds_release.rst (trial E4 on Q5's route database, two rounds)
+R17    cbdfc05     rfe_shard  sign-off    +12.3    0         +2.1     0         0        6,857     r17_eco_rounds_release.rst (clean checkout, SIGNOFF PASS)
+R17    cbdfc05     rfe        global rt.  -318.8   -78,129   -46.0    0         not run  n.r.      r17_eco_rounds_release.rst (clean checkout, repair stopped on GRT-0232)
 =====  ==========  =========  ==========  =======  ========  =======  ========  =======  ========  ========================================
 
 Verification runs that decided something are recorded beside these:

@@ -43,6 +43,17 @@ L1     6        cleanup code of the stage run on Q5's ECO         133 nets route
 E4     6        as E3 with a second round of repair and route     39 min, 0 violations in each round;
                 on the first round's extraction                   setup -62.7 ps, TNS -422 ps, hold
                                                                   -9.9 ps, 23 slew pins
+C1     2        global route of Q5's tree database with clock     setup -117.2 ps against -149.8 ps,
+                nets on M6 and M7 alone (M4 to M7 in the flow)    194 slew pins against 273; the long
+                                                                  clock nets' far loads 132 to 184 ps
+                                                                  against 144 to 282 ps
+C2     6        route stage on the release run's tree database    global route -276.1 ps (release:
+                with clock nets on M6 and M7                      -318.8), repaired -175.0 ps and hold
+                                                                  -32.0 ps (release: -210.4 and
+                                                                  -104.2); detailed route at 44
+                                                                  violations after 9 iterations
+                                                                  (release: 7), stopped there to free
+                                                                  the cores
 =====  =======  ================================================  ======================================
 
 Shift-mode hold at the APB inputs
@@ -136,3 +147,77 @@ and the wire to the channel's leaves runs round the partition, which has
 no buffer site. A planned trunk down the vertical channel, whose rows can
 hold clock buffers, would split that wire. It is not built in this run.
 
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean checkout with an
+empty build folder, started at commit 1cdea02 with the partition at four
+threads and the top at six. The checkout was advanced three times while it
+ran, each time before the stage that the change reaches: to e641809 during
+the top's placement (ECO settings in flow/rfe/route.tcl, read first by the
+top's route stage), to e8422e3 during the top's detailed route and to
+cbdfc05 after its ECO stage had stopped (flow/eco.tcl, read only by the
+top's ECO stage). Each stage's stamp hashes its inputs, so every stage of
+the run is what make rebuilds from cbdfc05.
+
+Partition
+~~~~~~~~~
+
+The partition's stages reproduced R16's clean checkout exactly (flow
+report: setup +8.5 ps, hold -1.2 ps at scan_in[8] on the flow's
+constraints). Sign-off gives SIGNOFF PASS, 28 checks with the lock
+compared, setup +12.3 ps, hold +2.1 ps, 20.34 mW at SS, 11,758 um2.
+
+Top, up to the route
+~~~~~~~~~~~~~~~~~~~~
+
+==================  ============  ==========  =========  =========
+Stage               Setup WNS ps  TNS ps      Hold ps    Overflow
+==================  ============  ==========  =========  =========
+Placement           -6.1          -51.1       +13.0      0
+Clock tree          0.0           0.0         +3.8       n/a
+Global route        -318.8        -78,129     -46.0      0
+Route, repaired     -210.4        -61,154     -104.2     1
+==================  ============  ==========  =========  =========
+
+The tree moved no register for a slow edge: the seven pins over 60 ps
+were the three SRAM and four partition clock pins, which the move skips
+(the stage's message counts them as registers). The APB root took 12
+delay buffers for a gap of 251 ps. On global-route parasitics the worst
+paths ran from the embedding port registers into the query buffers'
+write data through nets of 15 to 36 fF with edges of 240 to 320 ps.
+Repair stopped inside the incremental global router (GRT-0232), as the
+clean checkout of R16 did on GRT-0228, and the route was made again in
+full on the partly repaired netlist. Q5, on the R11 partition's views,
+read -128.7 ps at the same point and repaired to -95.7 ps. Detailed
+routing reached 0 violations after 13 iterations.
+
+The ECO stage first stopped in legalization (DPL-0036) on wire17267, a
+buffer that repair had put over a partition, more than 100 rows from a
+free site. The stage now retries with the place stage's longer move, and
+was run again from the routed database.
+
+Top ECO
+~~~~~~~
+
+The routed top read -213.0 ps of setup (TNS -74,475 ps), -142.7 ps of hold
+and 644 slew violators after extraction. The ECO's first round repaired
+that to setup +0.2 ps and hold -45.0 ps on its estimates, with 848 cells
+added and 278 resized, and 2,429 nets to route again. Its detailed route
+fell from 16,625 violations to 653 in its 12 iterations (1,676, 1,344,
+874, 821, ... 672, 653), and its first cleanup, with the nets named in
+those violations routed again, stalled near 1,440 (2,394, 1,496, 1,488,
+1,454, 1,440). At that pace the stage would not have ended within the
+session, and it was stopped at 12:12 after 65 minutes. Q5's ECO changed
+586 nets after a repaired route stage; this one carried the repair that
+the route stage had not made.
+
+Both levels now sign off from their route stage by default, and the ECO
+stage stays available (make LEVEL=rfe eco, or rfe_FINAL_FROM=7_eco). The
+release run went on with ``make signoff rfe_FINAL_FROM=7_route
+SIGNOFF_ARGS=--record`` in the same checkout, which rebuilt only the top's
+final stage. The next step is at the route stage: repair with the global
+router idle, then an incremental route of what legalization moved, as the
+platform's own script orders it, so that repair on global-route
+parasitics is not stopped by the router and the ECO stays small.

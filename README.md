@@ -23,58 +23,45 @@ interface document is the contract for the ports, formats and registers.
 
 The block is **not signed off**, and release 1.0 has not been made.
 
-The partition `rfe_shard` gives SIGNOFF PASS, 28 checks with the locked
-limits compared, from a clean checkout of commit c003cb8 (run R16): setup
-+12.3 ps, hold +2.1 ps and 20.34 mW at SS, and again from the same
-checkout at commit 0d7b31a. That checkout's full `make signoff` stopped in
-the top's route stage, at eight threads and again at six: repair on
-global-route parasitics (-290 ps before repair) failed inside the global
-router on an edge usage of 65535 (GRT-0228). The likely cause is the 80%
-adjustment of M2 in the vertical channel, which took the router's capacity
-below zero under the channel's taps (GRT-0113). The flow now holds back M3
-alone, which routes without that warning, and goes on with a full route
-when repair stops inside the router. Neither has been through a full top
-run yet, so no full run of the top from a clean checkout exists.
+Run R17 is a full `make signoff` from a clean checkout with an empty build
+folder (record in `runs/r17_eco_rounds_release.rst`). It started at commit
+1cdea02, and the checkout was advanced to cbdfc05 while it ran, each time
+before the stage that the change reaches (the top's ECO stage and its
+settings), so every stage of the run is what make rebuilds from cbdfc05.
 
-The top's figures below come from run R16, trial Q5: the flow of commit
-89a881b at six threads on the R11 partition's views, with the partition
-obstruction of this flow. What changed in this pass, each with the run
-that measured it:
+The partition `rfe_shard` gives SIGNOFF PASS there, 28 checks with the
+locked limits compared: setup +12.3 ps, hold +2.1 ps and 20.34 mW at SS,
+as in R16.
 
-- Supply grid: M8 and M9 are as dense as the DRC deck allows, each bump
-  is fed over its 16 um pad, and the bump checkerboard is centred on the
-  die with VSS on the points nearest the edges. On the routed top of R15
-  the same analysis fell from 4.18% VDD and 5.05% VSS to 1.49% and 1.40%
-  (limit 1.6%). The pad size must be confirmed by the package.
-- The partition's LEF obstructs M1 to M6 over its whole outline with
-  two-pitch cut-outs at the signal pins, so the top no longer routes in
-  the partitions' margins, where R15's DRC markers and LVS shorts lay.
-- The vertical channel keeps its rows, held back from global placement
-  by a hard blockage, and then takes the repair and clock tree buffers of
-  the wires that cross it. The late clock branch of the horizontal
-  channel is gone: the tree met setup with 0.0 ps and hold with 8.2 ps
-  (R15: -22.7 ps).
-- A scripted ECO stage on the routed top repairs on extracted parasitics
-  and routes the changed nets again. On Q5 it took setup from -112.2 to
-  -63.1 ps and slew violators from 132 to 15, but hold fell from 0.0 to
-  -24.1 ps, and its detailed route ended with 180 violations in the
-  strip after a restart on DRT-1231.
+@@TOP@@
 
-Sign-off of Q5 gives SIGNOFF FAIL. DRC, IR, port skew and the other
-items pass except those below, and levels and record, which failed only
-because the trial ran in a copy of the tree with R11's partition report
-and R10's figures on record. Open, each in `signoff/pending` with its
-figure and cause:
+What changed in this pass, each with the run that measured it:
 
-- Die area 70,303 um² against 67,400 um², top utilization 42.8% against
-  53%, from the taller strip (R15).
-- Top timing after the ECO (Q5): setup -63 ps on the router's lanes and on
-  input ports behind hold buffers, hold -24 ps in the functional mode and
-  -152 ps in the shift mode at the APB inputs; 15 pins over the slew
-  limit; one clock pin at 165 ps of slew against 60 ps.
-- The ECO's detailed route ended with 180 violations after a restart on
-  DRT-1231, which leaves 3 shorts on M7 (routing and LVS).
-- Flat timing across both levels fails with the same top misses.
+- Shift-mode hold at the APB inputs: the shift mode times every port
+  against scan_clk at the core tree's mean, and the APB registers hang on
+  a root delayed by about 250 ps. The flow's constraints now carry that
+  view, so hold repair pads presetn and the APB inputs (R17 trial S1: the
+  flow now reads the -147 ps that sign-off read as -152 ps on Q5).
+- The tree stage moves a register whose clock edge is slower than 60 ps
+  to the nearest leaf of its tree (Q5's lane_value[104]: 165 ps at TT,
+  28.5 ps at SS after the move). Seven leaf buffers in the horizontal
+  channel still take a 326 to 347 ps edge from level-six wires of 150 to
+  195 um that run round the north partitions; routing clock nets on M6
+  and M7 alone eased them on global-route parasitics (trial C1) but its
+  detailed route stalled at 44 violations (trial C2), and a trunk down the
+  vertical channel is not built.
+- The ECO stage's detailed route stops after 12 iterations, and up to
+  three cleanups route the nets named in the violations again with new
+  guides (Q5's stalled ECO: 180 violations to 0). A second round repairs
+  on the first round's extraction (trial E4: setup -62.7 ps, hold -9.9 ps,
+  0 router violations, against -63.1 ps, -24.1 ps and 180 in R16). Repair
+  that stops inside the incremental router, and legalization that fails,
+  fall back as in the route and place stages.
+- The top's route stage stopped its repair inside the incremental global
+  router on the clean checkout (GRT-0232; R16: GRT-0228) and routed the
+  partly repaired netlist: -210.4 ps and hold -104.2 ps on global-route
+  parasitics, against Q5's -95.7 ps on the R11 partition's views. The
+  ECO stage then carries most of the repair.
 
 RTL freeze was declared at commit f208bbf. The changes since then each name
 the report that called for them in their commit.
@@ -125,8 +112,10 @@ with a database after each, driven by make.
 | `make scan_sim`, `flat_timing`, `slvt_share`, `check_layout`, `ir_map`, `hotspot`, `ir_scaled` | the own checks: scan shift through every chain, flat timing across both levels, SLVT share, floorplan and layout rules, IR maps, the combined hot-spot scan and IR of both levels at 1.25 times virus power; each has a `_test` target that shows it failing on a bad input |
 
 Stages are `1_synth`, `2_floorplan`, `3_pdn`, `4_scan`, `5_place`,
-`6_cts`, `7_route`, `7_eco` (the top only: repair on extracted parasitics
-and an incremental route of the changed nets), `8_final` and `9_abstract`. The settings of each level
+`6_cts`, `7_route`, `7_eco` (repair on extracted parasitics and an
+incremental route of the changed nets; off the default path since run R17,
+`make rfe_FINAL_FROM=7_eco` puts it back for the top), `8_final` and
+`9_abstract`. The settings of each level
 are in `flow/LEVEL/`, one file per stage (`floorplan.tcl`, `pdn.tcl`,
 `scan.tcl`, `place.tcl`, `cts.tcl`, `route.tcl`, with the layers in
 `level.tcl`); a stage reads only the files that the Makefile names for it,
