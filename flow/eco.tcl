@@ -344,9 +344,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         odb::dbWire_destroy $wire
       }
     }
-    if {[catch {global_route -end_incremental -allow_congestion} message]} {
+    # Without a report file the router writes its congestion report to a
+    # file of an unprintable name in the working folder
+    set report $build_dir/7_eco.round$round.cleanup$cleanup.congestion.rpt
+    if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $report} message]} {
       puts "flow: eco: round $round: incremental global route stopped ($message), guides made again in full"
-      global_route -congestion_iterations $route_iterations -allow_congestion
+      global_route -congestion_iterations $route_iterations -allow_congestion -congestion_report_file $report
     }
     set_routing_layers -signal M2-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
     set violations [eco_detailed_route $detail_route_iterations]
