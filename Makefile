@@ -526,7 +526,9 @@ check_layout_test:
 # then the own scripts. It takes hours and runs outside CI. The partition's
 # sign-off runs beside the top's flow, which reads only the partition's
 # views. Every step runs even after a failure, and the target fails if any
-# step failed.
+# step failed. The top's sign-off waits for the partition's, whose report
+# its levels check reads: started while the partition's run had emptied its
+# folder, it failed levels (run R17).
 SIGNOFF_JOBS ?= 6
 
 # --record renews runs/signoff.csv from this run, to be committed after it
@@ -551,8 +553,8 @@ signoff:
 	( signoff run signoff/rfe_shard.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff/rfe_shard.log 2>&1; \
 	  echo $$? > build/signoff/rfe_shard.status ) & \
 	$(MAKE) --no-print-directory LEVEL=rfe final THREADS=$(TOP_THREADS) || status=1; \
-	signoff run signoff/rfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	wait; \
+	signoff run signoff/rfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	cat build/signoff/rfe_shard.log; \
 	[ "$$(cat build/signoff/rfe_shard.status)" = 0 ] || status=1; \
 	for check in $(OWN_CHECKS); do \
