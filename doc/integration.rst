@@ -278,8 +278,8 @@ own sign-off figure.
 =====================  ========  =========================================
 Level                  Power     Run
 =====================  ========  =========================================
-``rfe``, whole block   113.3 mW  R16, trial Q5, with the R11 partition
-``rfe_shard``, alone   20.34 mW  R16, clean checkout of commit c003cb8
+``rfe``, whole block   113.6 mW  R17, clean checkout of cbdfc05 (power rerun)
+``rfe_shard``, alone   20.34 mW  R17, clean checkout of cbdfc05
 =====================  ========  =========================================
 
 SRAM power is the specification's figure for each macro, so these are

@@ -351,7 +351,19 @@ on VSS, against 2.4%. The requirements' known risk, the MAC array and
 the banks of shard 1 beside the keep-out, is not the worst window on this
 floorplan: the NE shard stands 56 um south of the keep-out, and the top
 drops 0.87 mV (VDD) and 0.42 mV (VSS) at its pins, so its windows stay
-within the partition's own 0.62% and 0.42% plus 0.14% and 0.07%. The maps are in runs/img
-(rfe_ir_VDD.png, rfe_ir_VSS.png, hotspot_VDD.png and hotspot_VSS.png; the
-partition's maps, rfe_shard_ir_*.png, are those of R11).
+within the partition's own 0.62% and 0.42% plus 0.14% and 0.07%.
+
+The release run R17 (clean checkout of cbdfc05, both levels rebuilt, the
+top from its route stage) reads the partition as above and the top at
+9.75 mV (1.547%) on VDD and 8.90 mV (1.413%) on VSS at 113.6 mW, with the
+worst points at (4.5, 345.9) and (5.4, 344.0) um. Those figures come from
+a rerun of sign-off's power, ir and levels checks beside the run's own
+sign-off, which had started before the partition's report was written and
+so left out the partitions' 81.4 mW (run record R17). Summed at 1.25
+times, VDD reaches 17.08 mV (2.71%) and VSS 14.44 mV (2.29%) against
+18.90 mV, and the hot-spot scan's worst windows read 1.345% on VDD and
+1.231% on VSS, with the top dropping 0.73 to 0.92 mV (VDD) and 0.42 to
+0.63 mV (VSS) at the partition pins. The maps in runs/img
+(rfe_ir_VDD.png, rfe_ir_VSS.png, hotspot_VDD.png, hotspot_VSS.png and the
+partition's rfe_shard_ir_*.png) are those of R17.
 

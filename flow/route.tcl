@@ -64,34 +64,58 @@ estimate_parasitics -global_routing
 report_stage_timing 7_route.global
 
 # Repair on global-route parasitics is skipped where congestion leaves
-# them meaningless (route_repair 0), hold repair included
-global_route -start_incremental
-set incremental 1
-if {![info exists route_repair] || $route_repair} {
-  # The incremental router stopped the top's setup repair on an edge usage
-  # of 65535 (GRT-0228, run R16). Repair then ends where it stopped, the
-  # route is made again in full, and the ECO stage finishes the repair.
-  if {[catch {
-    repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
-    repair_timing -setup -repair_tns 100
-
-    # The platform bars every fractional-drive cell, the hold buffers (HB)
-    # among them. Each of those gives several plain buffers' delay in one cell.
-    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
-  } message]} {
-    puts "flow: route: repair stopped ($message)"
-    set incremental 0
+# them meaningless (route_repair 0), hold repair included. With
+# route_repair_router_idle, repair runs with the global router idle, and
+# an incremental route then takes what repair and legalization changed, as
+# the platform's own script orders it: on the tree database of R17's clean
+# checkout that repaired to -81.0 ps and hold +0.2 ps on global-route
+# parasitics, where repair inside the incremental router had stopped on
+# GRT-0232 at -210.4 ps and hold -104.2 ps (trial R2).
+if {[info exists route_repair_router_idle] && $route_repair_router_idle &&
+    (![info exists route_repair] || $route_repair)} {
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+  repair_timing -setup -repair_tns 100
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+  report_stage_timing 7_route.repaired_estimate
+  global_route -start_incremental
+  detailed_placement
+  if {[catch {global_route -end_incremental -allow_congestion \
+      -congestion_report_file $build_dir/7_route.incremental.congestion.rpt} message]} {
+    puts "flow: route: incremental global route stopped ($message), routed again in full"
+    global_route -congestion_iterations $route_iterations -allow_congestion -verbose \
+      -congestion_report_file $build_dir/7_route.incremental.congestion.rpt
   }
-}
-detailed_placement
-# The incremental router can stop on overflow that it will not leave
-# (GRT-0232, run R15); a full global route then takes the repaired netlist
-if {!$incremental || [catch {global_route -end_incremental -allow_congestion \
-    -congestion_report_file $build_dir/7_route.incremental.congestion.rpt} message]} {
-  puts "flow: route: incremental global route stopped ($message), routed again in full"
-  global_route -congestion_iterations $route_iterations -allow_congestion -verbose \
-    -congestion_report_file $build_dir/7_route.incremental.congestion.rpt
+} else {
+  # Repair inside the incremental router, as the partition routes
+  global_route -start_incremental
+  set incremental 1
+  if {![info exists route_repair] || $route_repair} {
+    # The incremental router stopped the top's setup repair on an edge usage
+    # of 65535 (GRT-0228, run R16). Repair then ends where it stopped, the
+    # route is made again in full, and the ECO stage finishes the repair.
+    if {[catch {
+      repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+      repair_timing -setup -repair_tns 100
+
+      # The platform bars every fractional-drive cell, the hold buffers (HB)
+      # among them. Each of those gives several plain buffers' delay in one cell.
+      unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+      repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+    } message]} {
+      puts "flow: route: repair stopped ($message)"
+      set incremental 0
+    }
+  }
+  detailed_placement
+  # The incremental router can stop on overflow that it will not leave
+  # (GRT-0232, run R15); a full global route then takes the repaired netlist
+  if {!$incremental || [catch {global_route -end_incremental -allow_congestion \
+      -congestion_report_file $build_dir/7_route.incremental.congestion.rpt} message]} {
+    puts "flow: route: incremental global route stopped ($message), routed again in full"
+    global_route -congestion_iterations $route_iterations -allow_congestion -verbose \
+      -congestion_report_file $build_dir/7_route.incremental.congestion.rpt
+  }
 }
 report_congestion 7_route.incremental
 estimate_parasitics -global_routing

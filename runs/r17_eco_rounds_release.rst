@@ -221,3 +221,62 @@ final stage. The next step is at the route stage: repair with the global
 router idle, then an incremental route of what legalization moved, as the
 platform's own script orders it, so that repair on global-route
 parasitics is not stopped by the router and the ECO stays small.
+
+Top sign-off
+~~~~~~~~~~~~
+
+Sign-off of the top's route stage (final stage from 7_route) gives SIGNOFF
+FAIL: 22 checks pass, among them DRC (0 judged markers, on 145 of 722
+windows), placement, grid, equiv, rtl, gatesim, coverage, mutants, bench,
+crossings, power and ir. The misses:
+
+======================  ==============================  ==============================
+Item                    R16 (Q5, after its ECO)         R17 (route stage)
+======================  ==============================  ==============================
+Setup, func SS          -63 ps, 48 endpoints            -213 ps, 1,080 endpoints
+Hold, func FF           -24 ps                          -143 ps, 124 endpoints
+Hold, shift             -152 ps at SS (presetn)         -143 ps at FF (router lanes);
+                                                        APB inputs met, worst +23.7 ps
+Slew over 320 ps        15 pins                         638 pins at SS
+Port skew, core         25.9 ps (passes)                99 ps, lane_value[113]
+Clock pin slew          165 ps at TT, 1 pin             31.6 ps (passes)
+Routing, LVS            12 markers, 3 shorts            0 and 0 (pass)
+Die area                70,303 um2                      70,303 um2
+======================  ==============================  ==============================
+
+routing, lvs and clocks also failed on pending rows that nothing fell
+under any more (rfe:lvs:shorts, rfe:routing:*, rfe:clocks:slew/*); those
+rows are removed. levels failed with "no run of its own has judged this
+GDS", and power counted 32.27 mW without the partitions: the rerun of the
+top's final stage took five minutes, so the top's sign-off started while
+the partition's sign-off, beside it, had emptied its folder. A rerun of
+power, ir and levels alone (``--out build/signoff/rfe_pir``) passes all
+three: 113.6 mW with each partition at its 20.34 mW, IR 1.547% VDD and
+1.413% VSS. ``make signoff`` now starts the top's sign-off after the
+partition's. runs/signoff.csv is this run's record, so its top power_mw
+(32.27) lacks the partitions.
+
+Own checks (make signoff, then ir_scaled, ir_map and hotspot again on
+the rerun's ir output): scan shift simulation passes all 10 chains of the
+partition and all 50 of the block; SLVT 5.1% (7,756 of 152,791 cells);
+IR at 1.25 times 2.71% VDD and 2.29% VSS summed (limit 3%); hot-spot scan
+passes, worst windows 1.345% VDD and 1.231% VSS; layout rules pass at
+both levels except the top's utilization (42.8% against 53%); flat
+timing fails with the top's misses: func SS setup -213 ps (1,059 of
+65,136 endpoints) and hold -111 ps, func FF hold -143 ps, shift hold -111
+ps at SS and -143 ps at FF.
+
+Route stage with the router idle during repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial R2 ran the route stage on the release run's tree database (3
+threads), with repair made while the global router is idle and an
+incremental route afterwards of what repair and legalization changed, as
+the platform's own global route script orders them. Repair did not stop:
+setup went from -254.6 ps to -3.7 ps and hold to -1.7 ps on its own
+estimates, and after the incremental route (0 overflow markers) the
+global-route parasitics read -81.0 ps (TNS -828 ps), hold +0.2 ps and 39
+slew violators, against the release run's -210.4 ps, -61,154 ps,
+-104.2 ps and Q5's -95.7 ps. The trial stopped before detailed routing.
+The top's route stage now repairs this way (route_repair_router_idle in
+flow/rfe/route.tcl); the partition keeps the old order.

@@ -1,25 +1,25 @@
 name,figure,value
-rfe,bench_cycles,34510
-rfe,bench_dense_cycles,16371
+rfe,bench_cycles,34520
+rfe,bench_dense_cycles,16382
 rfe,bench_mac_lanes,8
-rfe,bench_query_interval_cycles,16453
-rfe,bench_virus_end_ns,16655.2
-rfe,bench_virus_start_ns,15733
-rfe,cell_area_um2,6201.18
-rfe,core_area_um2,67201.6
-rfe,dense_phase_cycles,130968
-rfe,die_area_um2,69524.6
+rfe,bench_query_interval_cycles,16468
+rfe,bench_virus_end_ns,16659
+rfe,bench_virus_start_ns,15750.9
+rfe,cell_area_um2,6457.57
+rfe,core_area_um2,67888.3
+rfe,dense_phase_cycles,131056
+rfe,die_area_um2,70302.5
 rfe,excepted_endpoints,170
 rfe,exceptions,13
-rfe,hold_slack_ns,-0.202137
+rfe,hold_slack_ns,-0.142709
 rfe,max_delays_ns,0.94117
 rfe,period_ns,0.94117
-rfe,power_mw,131.918
-rfe,query_interval_ratio,1.00421
-rfe,setup_slack_ns,-0.411858
-rfe,synth_cells,36964
-rfe,timed_endpoints,31775
-rfe,wire_length_um,609035
+rfe,power_mw,32.2725
+rfe,query_interval_ratio,1.00513
+rfe,setup_slack_ns,-0.213024
+rfe,synth_cells,38651
+rfe,timed_endpoints,33943
+rfe,wire_length_um,516739
 rfe_shard,bench_cycles,34520
 rfe_shard,bench_dense_cycles,16382
 rfe_shard,bench_mac_lanes,8

@@ -19,8 +19,10 @@ set eco_cleanup_rounds   3
 # A second round of repair and route on the first round's extraction
 set eco_rounds 2
 
-# Repair of slew, capacitance, setup and hold on global-route parasitics
+# Repair of slew, capacitance, setup and hold on global-route parasitics,
+# with the global router idle (trial R2 of run R17)
 set route_repair 1
+set route_repair_router_idle 1
 
 # Extraction read up to 60% more slew than global-route parasitics on the
 # long wires between the strip and the horizontal channel (run R15)

@@ -14,7 +14,7 @@ partitions (`rfe_shard`) of 1,024 candidates each and a top level (`rfe`)
 with the stream ingress, posting router, query buffers, merge, result FIFO
 and APB registers. It holds 23 SRAM macros.
 
-![Top rfe after routing and the ECO, run R16 trial Q5](runs/img/rfe_final.png)
+![Top rfe after routing, release run R17 (clean checkout of cbdfc05)](runs/img/rfe_final.png)
 
 The design is specified in `doc/` (start with `doc/index.rst`). The
 interface document is the contract for the ports, formats and registers.
@@ -33,7 +33,36 @@ The partition `rfe_shard` gives SIGNOFF PASS there, 28 checks with the
 locked limits compared: setup +12.3 ps, hold +2.1 ps and 20.34 mW at SS,
 as in R16.
 
-@@TOP@@
+The top `rfe` gives SIGNOFF FAIL. Its flow's default route stage (the ECO
+is off the default path, see below) was signed off with
+`make signoff rfe_FINAL_FROM=7_route`, which then rebuilt only the top's
+final stage. Sign-off passes DRC (0 judged markers, on 145 of 722
+windows), LVS, routing (0 router violations), grid, IR (VDD 1.547%, VSS
+1.413% at 113.6 mW), power, equivalence, gate simulation, coverage,
+mutants, crossings and the rest, and misses:
+
+- setup -213 ps in the functional mode at SS (1,080 of 13,716 endpoints:
+  embedding port registers into the query buffers' write data, and the
+  router's lanes), and hold -143 ps at FF in both modes (router into the
+  lane_word and lane_value port registers of the horizontal channel);
+- 638 pins over the 320 ps slew limit at SS (worst 669 ps);
+- port skew 99 ps at lane_value[113], 1 of 940 core port registers
+  (limit 47 ps);
+- die area 70,303 um² against 67,400 um² (R15).
+
+Its items routing, lvs and the clock-slew part of clocks failed only on
+pending rows with nothing left under them; those rows are now removed.
+Its levels check failed, and its power left out the four partitions,
+because that sign-off started before the partition's report was written:
+a rerun of power, ir and levels passes all three (113.6 mW, IR as above),
+and `make signoff` now waits for the partition first. `runs/signoff.csv`
+holds that run's record, so its top `power_mw` (32.27) lacks the
+partitions. Own checks: the scan shift simulation passes all 10 chains of
+the partition and all 50 of the block, SLVT 5.1%, IR at 1.25 times
+2.71% VDD and 2.29% VSS (limit 3%), the hot-spot scan passes (worst
+windows 1.345% and 1.231% against 2.4%), layout rules pass except the
+top's utilization (42.8% against 53%), and flat timing fails with the
+top's own misses (setup -213 ps, hold -111 ps at SS and -143 ps at FF).
 
 What changed in this pass, each with the run that measured it:
 
@@ -60,8 +89,15 @@ What changed in this pass, each with the run that measured it:
 - The top's route stage stopped its repair inside the incremental global
   router on the clean checkout (GRT-0232; R16: GRT-0228) and routed the
   partly repaired netlist: -210.4 ps and hold -104.2 ps on global-route
-  parasitics, against Q5's -95.7 ps on the R11 partition's views. The
-  ECO stage then carries most of the repair.
+  parasitics, against Q5's -95.7 ps on the R11 partition's views. The ECO
+  stage, which then carried the whole repair (2,429 nets), stalled in
+  detailed routing, so both levels now sign off from their route stage by
+  default. Repairing with the global router idle and then routing what
+  changed incrementally, as the platform's own script does, reached
+  -81.0 ps and hold +0.2 ps on global-route parasitics on the same tree
+  database (trial R2). The top's route stage now does that
+  (`route_repair_router_idle`); it has not yet been through detailed
+  routing or sign-off, so the figures above come from the previous order.
 
 RTL freeze was declared at commit f208bbf. The changes since then each name
 the report that called for them in their commit.
@@ -76,25 +112,25 @@ The table compares the requirements' targets with what has been measured.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock at SS, partition | 941.17 ps, met in func and shift at SS and FF | setup +12.3 ps, hold +2.1 ps, every mode and corner | R16 (clean checkout of c003cb8), sign-off |
-| Core clock at SS, top | same | setup -63 ps func SS, hold -24 ps func FF (after the ECO) | R16 (Q5), sign-off |
-| APB and scan clocks | 100 MHz each, asynchronous | met in the partition's shift mode; top: shift hold -152 ps (presetn, APB inputs) | R16 |
-| Port budgets and skew | posting 470 ps, embedding 425 ps, results 375 ps, APB 5 ns; port registers within 47 ps | partition port skew 32.2 ps (R11); top 25.9 ps over 938 core port registers at SS | R11, R16 (Q5), sign-off clocks |
-| SLVT share | at most 32% of instances | 5.6% of the block (8,543 of 153,105 cells, four partitions) | R16 (Q5 with R11), `make slvt_share` |
+| Core clock at SS, partition | 941.17 ps, met in func and shift at SS and FF | setup +12.3 ps, hold +2.1 ps, every mode and corner | R17 (clean checkout of cbdfc05), sign-off |
+| Core clock at SS, top | same | setup -213 ps func SS (1,080 endpoints), hold -143 ps at FF in both modes, from the route stage (miss); R16's trial Q5 after its ECO: -63 ps and -24 ps | R17 (clean checkout of cbdfc05), sign-off |
+| APB and scan clocks | 100 MHz each, asynchronous | met in the partition's shift mode; top: hold at presetn and the APB inputs met in the shift mode (worst +23.7 ps at FF; R16: -152 ps), the shift mode's remaining hold misses are the router's lanes above | R17, sign-off |
+| Port budgets and skew | posting 470 ps, embedding 425 ps, results 375 ps, APB 5 ns; port registers within 47 ps | partition port skew 32.2 ps (R11); top 99 ps at lane_value[113], 1 of 940 core port registers over (miss; R16 Q5: 25.9 ps) | R11, R17, sign-off clocks |
+| SLVT share | at most 32% of instances | 5.1% of the block (7,756 of 152,791 cells, four partitions) | R17, `make slvt_share` |
 | Utilization at the start | 53% | partition 53.0%; top 42.8% (miss) | `make check_floorplan`, R15 |
 | Die area goals | partition 12,250 um², top 67,400 um² | partition 11,758 um²; top 70,303 um² (miss) | R11, R15 |
 | Channels | at most 12 um | 11.976 um | floorplan |
-| Layers | partition M1-M6, top M1-M7, M8/M9 power | both levels pass on their routed layouts | `make check_layout`, R11, R16 (Q5) |
-| Scan chains | at most 800 flops | partition 588 (10 chains, stitched again by clock leaf; shift simulation passes all 10 on the final netlist); top 681 (10 chains; shift simulation passes all 50 chains of the block on the netlists of R16 (Q5) and R11) | R11, R16, `make scan_sim` |
-| Keep-out | 30 x 30 um NE, no cells, no M1-M7 routing, no bump | no cell, wire or bump pad in it (21 VDD and 31 VSS bumps, 15 feed points each, every one on a strap of its rail) | R16 (Q5), `make check_layout` |
+| Layers | partition M1-M6, top M1-M7, M8/M9 power | both levels pass on their routed layouts | `make check_layout`, R17 |
+| Scan chains | at most 800 flops | partition 588 (10 chains, stitched again by clock leaf; shift simulation passes all 10 on the final netlist); top 681 (10 chains; shift simulation passes all 50 chains of the block on the final netlists) | R17, `make scan_sim` |
+| Keep-out | 30 x 30 um NE, no cells, no M1-M7 routing, no bump | no cell, wire or bump pad in it (21 VDD and 31 VSS bumps, 15 feed points each, every one on a strap of its rail) | R17, `make check_layout` |
 | Dense phase | 131,072 cycles x lanes (16,384 at 8) | 16,382 cycles | bench test=workload |
 | Query interval | within 2% of the dense phase | 16,468 cycles (1.0051) | bench test=workload |
 | Posting latency | at most 9 cycles | 7 cycles | `tests/latency_tb.sv` |
 | MAC lanes | 8 to 16 (8 or 16 divide 128) | 8 | R01 |
-| Static IR at 1.25 x virus power | 3% per rail (0.8% partition, 1.6% top at virus power) | partition 0.62% VDD, 0.42% VSS at virus power (R11); top 1.50% VDD, 1.35% VSS at virus power (R16, Q5, 113.3 mW); both levels at 1.25 times 2.65% VDD and 2.21% VSS, by linear scaling of the two sign-off reports | sign-off ir, `make ir_scaled` |
-| Hot spots at virus power | 2.4% per 10 x 10 um window | VDD 1.32%, VSS 1.16% in the worst windows, at the strip's NW corner; the top drops 0.4 to 0.9 mV at the partition pins | R16 (Q5 with R11), `make hotspot` |
+| Static IR at 1.25 x virus power | 3% per rail (0.8% partition, 1.6% top at virus power) | partition 0.62% VDD, 0.42% VSS at virus power; top 1.547% VDD, 1.413% VSS at virus power (113.6 mW, rerun of power, ir and levels); both levels at 1.25 times 2.71% VDD and 2.29% VSS, by linear scaling of the two sign-off reports | R17, sign-off ir, `make ir_scaled` |
+| Hot spots at virus power | 2.4% per 10 x 10 um window | VDD 1.345%, VSS 1.231% in the worst windows, at the strip's NW corner; the top drops 0.42 to 0.92 mV at the partition pins | R17, `make hotspot` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
-| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20, partition 27 of 30 and 18 of 20 | CI, R06 |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20, partition 27 of 30 and 18 of 20 | CI, R06, R17 sign-off |
 
 ## Building
 
