@@ -48,7 +48,7 @@ R17    <e641809    rfe        ECO         -62.7    -422      -9.9     0         
 R17    cbdfc05     rfe_shard  sign-off    +12.3    0         +2.1     0         0        6,857     r17_eco_rounds_release.rst (clean checkout, SIGNOFF PASS)
 R17    cbdfc05     rfe        global rt.  -318.8   -78,129   -46.0    0         not run  n.r.      r17_eco_rounds_release.rst (clean checkout, repair stopped on GRT-0232)
 R17    cbdfc05     rfe        sign-off    -213     -75,910   -143     0         0        6,458     r17_eco_rounds_release.rst (clean checkout, route stage, SIGNOFF FAIL)
-R17    <next       rfe        global rt.  -81.0    -828      +0.2     0         not run  n.r.      r17_eco_rounds_release.rst (trial R2, repair with the router idle)
+R17    <ca06846    rfe        global rt.  -81.0    -828      +0.2     0         not run  n.r.      r17_eco_rounds_release.rst (trial R2, repair with the router idle)
 =====  ==========  =========  ==========  =======  ========  =======  ========  =======  ========  ========================================
 
 Verification runs that decided something are recorded beside these:

@@ -63,6 +63,10 @@ the partition and all 50 of the block, SLVT 5.1%, IR at 1.25 times
 windows 1.345% and 1.231% against 2.4%), layout rules pass except the
 top's utilization (42.8% against 53%), and flat timing fails with the
 top's own misses (setup -213 ps, hold -111 ps at SS and -143 ps at FF).
+`make handoff` ran on R17's final databases (the top from its route
+stage, IR and hot-spot maps from the rerun) and wrote every view that
+Banister-RFE integration notes list to `build/handoff/`; they are not a
+release, since the top is not signed off.
 
 What changed in this pass, each with the run that measured it:
 
