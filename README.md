@@ -27,7 +27,8 @@ Run R17 is a full `make signoff` from a clean checkout with an empty build
 folder (record in `runs/r17_eco_rounds_release.rst`). It started at commit
 1cdea02, and the checkout was advanced to cbdfc05 while it ran, each time
 before the stage that the change reaches (the top's ECO stage and its
-settings), so every stage of the run is what make rebuilds from cbdfc05.
+settings), so every stage of the run is what make rebuilds from cbdfc05
+with `rfe_FINAL_FROM=7_route` (below).
 
 The partition `rfe_shard` gives SIGNOFF PASS there, 28 checks with the
 locked limits compared: setup +12.3 ps, hold +2.1 ps and 20.34 mW at SS,
@@ -74,7 +75,8 @@ What changed in this pass, each with the run that measured it:
   against scan_clk at the core tree's mean, and the APB registers hang on
   a root delayed by about 250 ps. The flow's constraints now carry that
   view, so hold repair pads presetn and the APB inputs (R17 trial S1: the
-  flow now reads the -147 ps that sign-off read as -152 ps on Q5).
+  flow now reads the -147 ps that sign-off read as -152 ps on Q5). In
+  R17's sign-off they meet hold in the shift mode, worst +23.7 ps at FF.
 - The tree stage moves a register whose clock edge is slower than 60 ps
   to the nearest leaf of its tree (Q5's lane_value[104]: 165 ps at TT,
   28.5 ps at SS after the move). Seven leaf buffers in the horizontal
