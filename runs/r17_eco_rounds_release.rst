@@ -280,3 +280,8 @@ slew violators, against the release run's -210.4 ps, -61,154 ps,
 -104.2 ps and Q5's -95.7 ps. The trial stopped before detailed routing.
 The top's route stage now repairs this way (route_repair_router_idle in
 flow/rfe/route.tcl); the partition keeps the old order.
+
+Its detailed route was then started on the trial's database and went from
+29,797 violations to 8,167 in its first two iterations (the release run's
+route: 28,255 and 8,188). It had not ended when the session stopped, so
+the order is not yet judged after detailed routing or extraction.
