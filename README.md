@@ -170,7 +170,7 @@ threads and the top at 6 (`PARTITION_THREADS`, `TOP_THREADS`). `build/` may be a
 864fd37 at `THREADS=8`, about 9 minutes on one of 21a238d at `THREADS=8`,
 16 minutes on one of f92a653 at `THREADS=4` beside three flow runs, 25
 minutes on one of c53c398 at `THREADS=4` beside two flow runs, 12
-minutes on one of fbc8793 at `THREADS=8` beside a partition route, and 16
+minutes on one of fbc8793 at `THREADS=8` beside a partition route, and 16,
 17 and 18 minutes on ones of e641809, d4aa8c9 and 61eb147 at `THREADS=4`
 beside top flow runs.
 
