@@ -495,15 +495,28 @@ budget), sign-off reads a mean of 558 ps at SS and every core port
 register within 25.9 ps of it (run R16, trial Q5).
 
 The tree builder places its upper levels at the sinks' centroids, in the
-strip, and reaches the registers of the horizontal channel over wires of
-about 150 um that run round the north partitions, which have no buffer
-site. One such net hung a port register directly on a level-six wire, with
-a 165 ps edge at TT against sign-off's 60 ps (run R16). At the top, a
-register whose edge is slower than 60 ps at placement estimates (SS)
-moves to the nearest leaf of its own tree within 20 um. The same wires
-feed seven leaf buffers of the channel at 326 to 347 ps, over the 320 ps
-slew limit (run R17); a planned trunk down the vertical channel would
-split them and is not built.
+strip, and reached the registers of the horizontal channel over wires of
+about 150 um from the strip's south edge. Those wires cannot cross the
+north partitions on M7, whose tracks carry the transport to the south
+shards, so they run round them. After routing they gave the channel's leaf
+buffers edges of 326 to 347 ps, over the 320 ps slew limit, and clocked the
+channel's port registers up to 160 ps late (runs R16 and R17). The top
+therefore builds a trunk for that channel after the tree. Every leaf
+buffer in the horizontal channel that is fed from outside it leaves its
+branch, and branches left without a load are removed. A chain of BUFx12
+cells at most 40 um apart runs from the tree's first buffer down the
+middle of the vertical channel to a hub where the channels cross. The hub
+drives one arm buffer to each side, and each arm drives one buffer for
+each group of up to ten leaves, placed at the group's centroid. The path
+from the first buffer has five buffers before the leaf, like the tree's
+own branches, and BUFx4 delay cells at the trunk's head would take up a
+remaining gap to the mean register arrival. On the placement of run R17
+the trunk took 42 leaves with 347 registers, at 6.0 ps before the mean
+with no delay cell, and every core port register then lay within -15.8 to
++28.4 ps of the mean and every flop's clock edge within 29.1 ps at
+placement estimates (trial T1 of run R18). A register whose edge is still
+slower than 60 ps at placement estimates (SS) moves to the nearest leaf of
+its own tree within 20 um.
 
 The SRAM clock pins are not left to the tree builder, which would give
 them a tree of their own: each joins the buffer of its own register tree,
@@ -514,9 +527,10 @@ core tree much deeper, and both carry scan_clk in the shift mode, so the
 APB root takes a chain of BUFx4 cells that brings its mean arrival to
 that of the core registers with which the APB unit exchanges data,
 crossings and scan paths alone. Those stand beside it in the horizontal
-channel, about 250 ps later than the core tree's mean, and a chain matched
-to the mean left hold buffers on the crossings in the shift mode that broke
-their 941 ps limit in the functional mode (run R15). After the tree the scan chains are stitched again with the
+channel, and a chain matched to the core tree's mean left hold buffers on
+the crossings in the shift mode that broke their 941 ps limit in the
+functional mode (run R15). Each BUFx4 of the chain adds about 25 ps at
+placement estimates (twelve gave 300.6 ps in run R17). After the tree the scan chains are stitched again with the
 flops of each leaf side by side, so that a shift step mostly stays on one
 leaf. Hold is repaired at the FF corner in both modes with a margin of
 8 ps in a partition and 10 ps at the top. In the shift mode every top

@@ -115,6 +115,18 @@ proc tree_buffers {net} {
   return $buffers
 }
 
+# The net above a leaf that no buffer drives: a clock gate's output, the
+# root mux's output or a port
+proc leaf_root {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
 # Each SRAM clock pin joins the output of the buffer in its own tree, within
 # reach of the pin, whose arrival lies nearest a little ahead of the mean
 # register arrival. An early SRAM clock eases hold at its inputs and setup
@@ -165,7 +177,7 @@ foreach entry $sram_clock_pins {
 puts "flow: cts: SRAM clock pins joined to the tree"
 
 # --------------------------------------------------------------------------
-# Clock root balance
+# Channel clock trunk
 # --------------------------------------------------------------------------
 
 # Clock pins of the registers below a net, through the tree's buffers
@@ -216,6 +228,224 @@ proc mean_arrival {pins} {
   }
   return [expr {$count ? $sum / $count : 0.0}]
 }
+
+proc mean_register_arrival {} {
+  set arrivals {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend arrivals $arrival
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Channel between the north and south partition rows, across the die, in
+# database units
+proc horizontal_channel {} {
+  set die [[block] getDieArea]
+  set boxes {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] getName] in $::env(BLACKBOXES)} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set lowest [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set south [$die yMin]
+  set north [$die yMax]
+  foreach box $boxes {
+    if {[$box yMin] == $lowest} {
+      set south [expr {max($south, [$box yMax])}]
+    } else {
+      set north [expr {min($north, [$box yMin])}]
+    }
+  }
+  return [list [$die xMin] $south [$die xMax] $north]
+}
+
+# The tree builder feeds the leaf buffers of the horizontal channel from
+# branch buffers at the strip's south edge, about 150 um away round the
+# north partitions, whose M7 tracks the transport to the south shards
+# fills. After routing the far leaves saw edges of 106 to 348 ps and the
+# channel's port registers were clocked up to 160 ps late (runs R16 and R17).
+# Those leaves move to a trunk of their own: buffers down the vertical
+# channel from the tree's first buffer, a hub where the channels cross, an
+# arm buffer each way and one buffer to each group of leaves. Delay buffers
+# at the trunk's head then bring the channel's registers to the mean
+# register arrival of the tree.
+proc remove_empty_branch {net} {
+  while {$net ne "NULL"} {
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {![string match clkload* [[$iterm getInst] getName]]} {
+        return
+      }
+      lappend dummies [$iterm getInst]
+    }
+    foreach inst $dummies {
+      odb::dbInst_destroy $inst
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    set inst [$driver getInst]
+    set above [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+proc place_clock_buffer {master name input x y} {
+  set inst [odb::dbInst_create [block] $master $name]
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create [block] ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+if {[info exists channel_clock_trunk]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  lassign [horizontal_channel] - channel_south - channel_north
+  lassign [vertical_channel] vertical_west - vertical_east -
+  set channel_y [expr {($channel_south + $channel_north) / 2.0}]
+  set trunk_x [expr {($vertical_west + $vertical_east) / 2.0}]
+  set trunk_master [[ord::get_db] findMaster [lindex $::env(CLOCK_BUFFERS) end]]
+
+  foreach root_name $channel_clock_trunk {
+    set root_net [[block] findNet $root_name]
+
+    # Leaf buffers in the channel fed from outside it
+    set leaves {}
+    foreach buffer [tree_buffers $root_net] {
+      lassign [$buffer getLocation] x y
+      set output [[$buffer findITerm Y] getNet]
+      if {$y < $channel_south || $y > $channel_north || $output eq "NULL"} {
+        continue
+      }
+      set drives_registers 0
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+          set drives_registers 1
+        }
+      }
+      set parent [[net_driver [[$buffer findITerm A] getNet]] getInst]
+      set parent_y [lindex [$parent getLocation] 1]
+      if {$drives_registers && ($parent_y < $channel_south || $parent_y > $channel_north)} {
+        lappend leaves $buffer
+      }
+    }
+    if {![llength $leaves]} {
+      puts "flow: cts: no leaf of $root_name in the horizontal channel"
+      continue
+    }
+
+    # The trunk starts below the tree's first buffer
+    set head [[lindex $leaves 0] findITerm A]
+    set head_net [$head getNet]
+    while {1} {
+      set driver [[net_driver $head_net] getInst]
+      set above [[$driver findITerm A] getNet]
+      if {[$above getName] eq $root_name} {
+        break
+      }
+      set head_net $above
+    }
+    lassign [$driver getLocation] head_x head_y
+
+    # Leaves leave their old branches, which are removed where nothing is left
+    set old_nets {}
+    foreach buffer $leaves {
+      set input [$buffer findITerm A]
+      dict set old_nets [[$input getNet] getName] 1
+      $input disconnect
+    }
+    foreach name [dict keys $old_nets] {
+      remove_empty_branch [[block] findNet $name]
+    }
+
+    # Trunk buffers down the vertical channel, the last one the hub
+    set length [expr {abs($head_y - $channel_y) / 1000.0}]
+    set stages [expr {max(1, int(ceil($length / $channel_trunk_spacing)))}]
+    set net $head_net
+    set first_stage {}
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set y [expr {$head_y + ($channel_y - $head_y) * $stage / double($stages)}]
+      set name channel_trunk_${root_name}_$stage
+      set net [place_clock_buffer $trunk_master $name $net $trunk_x $y]
+      if {$first_stage eq ""} {
+        set first_stage [[block] findInst $name]
+      }
+    }
+    set hub_net $net
+
+    # An arm each way, and a buffer to each group of leaves along it
+    set group_count 0
+    foreach side {west east} {
+      set side_leaves {}
+      foreach buffer $leaves {
+        set x [lindex [$buffer getLocation] 0]
+        if {($side eq "west") == ($x < $trunk_x)} {
+          lappend side_leaves [list $buffer $x]
+        }
+      }
+      if {![llength $side_leaves]} {
+        continue
+      }
+      set side_leaves [lsort -real -index 1 $side_leaves]
+      set groups {}
+      for {set index 0} {$index < [llength $side_leaves]} {incr index $channel_trunk_group} {
+        lappend groups [lrange $side_leaves $index [expr {$index + $channel_trunk_group - 1}]]
+      }
+      set group_x [lmap group $groups {
+        expr {[tcl::mathop::+ {*}[lmap leaf $group {lindex $leaf 1}]] / double([llength $group])}
+      }]
+      set arm_x [expr {[tcl::mathop::+ {*}$group_x] / double([llength $group_x])}]
+      set arm_net [place_clock_buffer $trunk_master channel_arm_${root_name}_$side $hub_net $arm_x $channel_y]
+      foreach group $groups x $group_x {
+        set group_net [place_clock_buffer $trunk_master channel_group_${root_name}_$group_count $arm_net $x $channel_y]
+        incr group_count
+        foreach leaf $group {
+          [[lindex $leaf 0] findITerm A] connect $group_net
+        }
+      }
+    }
+
+    # Delay at the head to the tree's mean register arrival
+    estimate_parasitics -placement
+    set channel_pins [register_clock_pins $hub_net]
+    set tree_mean [mean_register_arrival]
+    set gap [expr {$tree_mean - [mean_arrival $channel_pins]}]
+    set count [expr {max(0, int(round($gap / $clock_delay_step)))}]
+    set delay_master [[ord::get_db] findMaster $clock_delay_cell]
+    set net $head_net
+    for {set index 0} {$index < $count} {incr index} {
+      set net [place_clock_buffer $delay_master channel_delay_${root_name}_$index $net $trunk_x $head_y]
+    }
+    if {$count} {
+      set input [$first_stage findITerm A]
+      $input disconnect
+      $input connect $net
+    }
+    estimate_parasitics -placement
+    puts [format "flow: cts: %d leaves of %s in the horizontal channel on a trunk of %d buffers, %d arm and group buffers and %d delay buffers, %d registers %.1f ps from the mean" \
+      [llength $leaves] $root_name $stages [expr {$group_count + 2}] $count [llength $channel_pins] \
+      [expr {[mean_arrival $channel_pins] - [mean_register_arrival]}]]
+  }
+}
+
+# --------------------------------------------------------------------------
+# Clock root balance
+# --------------------------------------------------------------------------
 
 # Registers among others that exchange data with a set of registers, in
 # either direction and scan paths included, found a few cells deep through
@@ -402,18 +632,6 @@ proc port_registers {} {
   return [dict values $registers]
 }
 
-# The net above a leaf that no buffer drives: a clock gate's output, the
-# root mux's output or a port
-proc leaf_root {net} {
-  while {1} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return $net
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-
 # Leaf buffers below a root with their position and output arrival
 proc tree_leaves {root} {
   set leaves {}
@@ -514,8 +732,15 @@ puts [format "flow: cts: %d port registers, %d moved to a leaf nearer the mean, 
 # within reach, at a like arrival.
 if {[info exists clock_pin_slew_limit]} {
   estimate_parasitics -placement
-  set slow_pins {}
+  # Flops only: the SRAMs' and partitions' clock pins hang where they must
+  set flop_clock_pins {}
   foreach pin [sta::all_registers -clock_pins] {
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      lappend flop_clock_pins $pin
+    }
+  }
+  set slow_pins {}
+  foreach pin $flop_clock_pins {
     set slew [get_property $pin slew_max]
     if {[string is double -strict $slew] && $slew > $clock_pin_slew_limit} {
       lappend slow_pins [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
@@ -560,13 +785,13 @@ if {[info exists clock_pin_slew_limit]} {
   }
   estimate_parasitics -placement
   set worst 0.0
-  foreach pin [sta::all_registers -clock_pins] {
+  foreach pin $flop_clock_pins {
     set slew [get_property $pin slew_max]
     if {[string is double -strict $slew] && $slew > $worst} {
       set worst $slew
     }
   }
-  puts [format "flow: cts: %d registers over the %.0f ps clock edge limit, %d moved to a near leaf, slowest edge now %.1f ps" \
+  puts [format "flow: cts: %d flops over the %.0f ps clock edge limit, %d moved to a near leaf, slowest flop edge now %.1f ps" \
     [llength $slow_pins] $clock_pin_slew_limit $slow_moved $worst]
 }
 

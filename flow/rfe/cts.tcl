@@ -27,10 +27,12 @@ set clock_pin_slew_limit 60
 
 # The APB tree is two levels deep and the core tree ten. Both carry
 # scan_clk in shift mode, so the APB root is delayed to the core's mean
-# arrival by a chain of buffers of about this delay each (ps).
+# arrival by a chain of buffers of about this delay each (ps). Twelve of
+# them gave 300.6 ps in run R17, where a step of 20 ps left the APB tree
+# 49 ps late.
 set clock_root_balance {apb_clk core_clk}
 set clock_delay_cell   BUFx4_ASAP7_75t_L
-set clock_delay_step   20
+set clock_delay_step   25
 
 # Under overflow the global router drops the clock nets' double spacing one
 # net at a time, with a full set of rip-up rounds for each. The top's tree
@@ -39,3 +41,10 @@ set clock_ndr none
 
 # Hold margin (ps) at the fast corner over the placement estimate
 set hold_margin 10
+
+# Leaves of the horizontal channel hang on a trunk down the vertical
+# channel, with its buffers at most this far apart (um) and at most this
+# many leaves to a group buffer
+set channel_clock_trunk   {core_clk}
+set channel_trunk_spacing 40
+set channel_trunk_group   10
