@@ -351,8 +351,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       puts "flow: eco: round $round: incremental global route stopped ($message), guides made again in full"
       global_route -congestion_iterations $route_iterations -allow_congestion -congestion_report_file $report
     }
+    # A cleanup stops as early as the first route: in run R18 two to seven
+    # violations at a partition's edge stayed through 64 iterations of a
+    # minute each
     set_routing_layers -signal M2-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
-    set violations [eco_detailed_route $detail_route_iterations]
+    set violations [eco_detailed_route $eco_route_iterations]
     puts "flow: eco: round $round: cleanup $cleanup, [llength $nets] nets routed again, $violations detailed route violations"
   }
 }
