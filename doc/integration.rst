@@ -278,8 +278,8 @@ own sign-off figure.
 =====================  ========  =========================================
 Level                  Power     Run
 =====================  ========  =========================================
-``rfe``, whole block   113.6 mW  R17, clean checkout of cbdfc05 (power rerun)
-``rfe_shard``, alone   20.34 mW  R17, clean checkout of cbdfc05
+``rfe``, whole block   113.7 mW  R18, commit 57ed894
+``rfe_shard``, alone   20.34 mW  R18, commit 57ed894
 =====================  ========  =========================================
 
 SRAM power is the specification's figure for each macro, so these are

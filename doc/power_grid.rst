@@ -363,7 +363,17 @@ so left out the partitions' 81.4 mW (run record R17). Summed at 1.25
 times, VDD reaches 17.08 mV (2.71%) and VSS 14.44 mV (2.29%) against
 18.90 mV, and the hot-spot scan's worst windows read 1.345% on VDD and
 1.231% on VSS, with the top dropping 0.73 to 0.92 mV (VDD) and 0.42 to
-0.63 mV (VSS) at the partition pins. The maps in runs/img
-(rfe_ir_VDD.png, rfe_ir_VSS.png, hotspot_VDD.png, hotspot_VSS.png and the
-partition's rfe_shard_ir_*.png) are those of R17.
+0.63 mV (VSS) at the partition pins.
+
+Run R18 (commit 57ed894, the top's clock trunk and route stage rebuilt,
+the partition unchanged) reads the top at 9.91 mV (1.572%) on VDD and
+9.18 mV (1.457%) on VSS at 113.75 mW, with the worst points at
+(5.3, 347.0) and (4.5, 344.0) um, within the top's 1.6% by 0.2 mV on VDD.
+Summed at 1.25 times, VDD reaches 17.28 mV (2.743%) and VSS 14.79 mV
+(2.347%) against 18.90 mV, and the hot-spot scan's worst windows read
+1.365% on VDD, from (0, 356) to (10, 366) um, and 1.255% on VSS, from
+(0, 337) to (10, 347) um. The maps in runs/img (rfe_ir_VDD.png,
+rfe_ir_VSS.png, hotspot_VDD.png, hotspot_VSS.png) are those of R18, and
+the partition's rfe_shard_ir_*.png those of R17, whose partition R18
+reproduced.
 

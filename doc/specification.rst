@@ -514,9 +514,15 @@ remaining gap to the mean register arrival. On the placement of run R17
 the trunk took 42 leaves with 347 registers, at 6.0 ps before the mean
 with no delay cell, and every core port register then lay within -15.8 to
 +28.4 ps of the mean and every flop's clock edge within 29.1 ps at
-placement estimates (trial T1 of run R18). A register whose edge is still
-slower than 60 ps at placement estimates (SS) moves to the nearest leaf of
-its own tree within 20 um.
+placement estimates (trial T1 of run R18). Sign-off of R18 reads the
+channel's registers 17 to 26 ps before the mean at SS. It also reads the
+embedding port registers in the strip's NW corner up to 52.4 ps after the
+mean, over the 47 ps budget: the routed clock nets there are slower than
+the placement estimate by 10 to 25 ps a level, and global-route
+parasitics show the same (NW corner +37.4 ps on average and +55.9 ps at
+most, against +19.6 ps and +28.1 ps at placement estimates). A register
+whose edge is still slower than 60 ps at placement estimates (SS) moves
+to the nearest leaf of its own tree within 20 um.
 
 The SRAM clock pins are not left to the tree builder, which would give
 them a tree of their own: each joins the buffer of its own register tree,

@@ -253,8 +253,8 @@ the partition's sign-off, beside it, had emptied its folder. A rerun of
 power, ir and levels alone (``--out build/signoff/rfe_pir``) passes all
 three: 113.6 mW with each partition at its 20.34 mW, IR 1.547% VDD and
 1.413% VSS. ``make signoff`` now starts the top's sign-off after the
-partition's. runs/signoff.csv is this run's record, so its top power_mw
-(32.27) lacks the partitions.
+partition's. runs/signoff.csv held this run's record, whose top power_mw
+(32.27) lacks the partitions, until R18 renewed it.
 
 Own checks (make signoff, then ir_scaled, ir_map and hotspot again on
 the rerun's ir output): scan shift simulation passes all 10 chains of the
