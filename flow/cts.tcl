@@ -89,6 +89,9 @@ set tree_options {}
 if {[info exists clock_ndr]} {
   lappend tree_options -apply_ndr $clock_ndr
 }
+if {[info exists clock_cluster_size]} {
+  lappend tree_options -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+}
 clock_tree_synthesis -root_buf [lindex $::env(CLOCK_BUFFERS) end] -buf_list $::env(CLOCK_BUFFERS) \
   -sink_clustering_enable -balance_levels {*}$tree_options
 

@@ -165,6 +165,30 @@ inconsistent parasitics state (EST-0104) after the incremental route of
 the moves. The change was not taken. The NW corner's branches have to be
 built earlier in the tree itself.
 
+Trial N1: smaller leaf clusters
+-------------------------------
+
+The tree builder chose clusters of up to ten registers within 50 um on its
+own. Trial N1 built the tree on R17's placement with at most ten within
+25 um (615 clusters against 688) and routed the tree database globally;
+the baseline is the run's own tree database routed the same way.
+
+===========================  ==============  ==============
+Tree database, from mean     R18 tree        N1 tree
+===========================  ==============  ==============
+Placement, all registers     -44.2..+30.3    -29.2..+30.2
+Placement, NW corner mean    +19.5           +19.1
+Global route, all registers  -46.0..+54.1    -40.5..+36.1
+Global route, NW corner      +29.7, max      +29.3, max
+                             +54.1           +36.1
+===========================  ==============  ==============
+
+The corner's average is unchanged, but its latest registers, the port
+registers over the limit at sign-off, come 18 ps earlier on global-route
+parasitics. The top's tree stage now uses these clusters
+(``clock_cluster_size``, ``clock_cluster_diameter``). They have not been
+through repair, routing or sign-off.
+
 Input ports and hold buffers
 ----------------------------
 

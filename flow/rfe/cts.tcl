@@ -34,6 +34,14 @@ set clock_root_balance {apb_clk core_clk}
 set clock_delay_cell   BUFx4_ASAP7_75t_L
 set clock_delay_step   25
 
+# Leaf clusters of at most ten registers within 25 um. The tree builder's
+# own choice (ten within 50 um) left the strip's NW corner up to 54 ps
+# after the mean on global-route parasitics, and 27 of its port registers
+# over sign-off's 47 ps (run R18); these clusters brought the latest
+# register to 36 ps on the same placement (trial N1 of run R18).
+set clock_cluster_size     10
+set clock_cluster_diameter 25
+
 # Under overflow the global router drops the clock nets' double spacing one
 # net at a time, with a full set of rip-up rounds for each. The top's tree
 # is therefore built without it.

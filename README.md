@@ -93,6 +93,13 @@ What changed in this pass, each with the run that measured it:
   that edge. It had not finished at this landing, so the ECO stays off the
   default path.
 
+- After R18 the top's tree stage builds leaf clusters of at most ten
+  registers within 25 um (the builder's own choice was 50 um). On global
+  route of the tree database the latest register came to +36.1 ps from
+  the mean, against +54.1 ps with R18's tree (trial N1). This has not
+  been through routing or sign-off; the R18 figures above come from the
+  tree without it.
+
 Open, with their causes as far as traced (details in the R18 record):
 
 - Port skew in the strip's NW corner: its routed clock nets are slower
