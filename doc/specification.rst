@@ -520,7 +520,11 @@ embedding port registers in the strip's NW corner up to 52.4 ps after the
 mean, over the 47 ps budget: the routed clock nets there are slower than
 the placement estimate by 10 to 25 ps a level, and global-route
 parasitics show the same (NW corner +37.4 ps on average and +55.9 ps at
-most, against +19.6 ps and +28.1 ps at placement estimates). A register
+most, against +19.6 ps and +28.1 ps at placement estimates). The top's
+tree is therefore built from leaf clusters of at most ten registers
+within 25 um, where the tree builder chose 50 um, which brought the
+latest register on global-route parasitics from +54.1 to +36.1 ps (trial
+N1 of run R18, not yet routed). A register
 whose edge is still slower than 60 ps at placement estimates (SS) moves
 to the nearest leaf of its own tree within 20 um.
 
