@@ -213,8 +213,16 @@ first cleanup routed those two nets again and left four, and each cleanup
 ran its 64 iterations at about a minute each, so the stage was stopped
 after 57 minutes. The cleanups now stop after the first route's 12
 iterations (0d1fa70). Trial E1 reran the stage from the same database
-with that cap: its first cleanup left four markers again, and it had not
-finished its first round at the time of this record.
+with that cap. Its three cleanups left 4, 6 and then 8 markers, each one
+routing the same two nets again. The first round's extraction then read
+-185.7 ps (TNS -1,381 ps against -1,936 ps before the ECO), hold +9.2 ps
+and 37 slew pins (190 before). Its second round repaired to -62.8 ps on
+that extraction (52 cells added, 97 resized) and was routing when this
+record was written. The ECO therefore stays off the default path.
+
+Trial N1's full tree stage (below) ended at setup -14.6 ps, TNS -130 ps
+and hold +9.8 ps with 49,259 cells, against the run's -11.6 ps, -97.6 ps,
++3.5 ps and 49,767 cells.
 
 Sign-off run and own checks
 ---------------------------

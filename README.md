@@ -89,9 +89,10 @@ What changed in this pass, each with the run that measured it:
   edge stayed through 64 iterations of a minute each. Trial E1 reran the
   ECO stage with the cap on R18's route database: its first round
   repaired to -62.5 ps and hold +10.1 ps on the route's extraction (267
-  cells added, 177 resized), and its cleanups still left four markers at
-  that edge. It had not finished at this landing, so the ECO stays off the
-  default path.
+  cells added, 177 resized), but its cleanups left 4, 6 and 8 markers at
+  that edge, and the round's extraction read -185.7 ps (TNS -1,381 ps
+  against -1,936 ps, 37 slew pins against 190). It had not finished its
+  second round at this landing, so the ECO stays off the default path.
 
 - After R18 the top's tree stage builds leaf clusters of at most ten
   registers within 25 um (the builder's own choice was 50 um). On global
@@ -185,8 +186,8 @@ threads and the top at 6 (`PARTITION_THREADS`, `TOP_THREADS`). `build/` may be a
 minutes on one of c53c398 at `THREADS=4` beside two flow runs, 12
 minutes on one of fbc8793 at `THREADS=8` beside a partition route, and 16,
 17 and 18 minutes on ones of e641809, d4aa8c9 and 61eb147 at `THREADS=4`
-beside top flow runs, and 17 minutes on one of 57ed894 at `THREADS=4`
-beside a top route and a partition sign-off.
+beside top flow runs, 17 minutes on ones of 57ed894 and 2b45eb8 and 16
+on one of 5e93f9c at `THREADS=4` beside top flow runs.
 
 ## Tools
 
