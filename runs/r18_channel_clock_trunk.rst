@@ -186,8 +186,26 @@ Global route, NW corner      +29.7, max      +29.3, max
 The corner's average is unchanged, but its latest registers, the port
 registers over the limit at sign-off, come 18 ps earlier on global-route
 parasitics. The top's tree stage now uses these clusters
-(``clock_cluster_size``, ``clock_cluster_diameter``). They have not been
-through repair, routing or sign-off.
+(``clock_cluster_size``, ``clock_cluster_diameter``).
+
+N1's full tree stage and the route stage's global route then followed
+at eight threads (flow of bca0f8e):
+
+===============================  ==============  ==============
+Top, flow report                 R18             N1
+===============================  ==============  ==============
+Tree stage setup / hold          -11.6 / +3.5    -14.6 / +9.8
+Cells after the tree stage       49,767          49,259
+Global route WNS / TNS           -296.7 /        -235.2 /
+                                 -112,795        -48,505
+Global route hold                -7.9            -1.5
+Global route overflow markers    1               0
+NW corner from the mean, global  +37.4, max      +27.1, max
+route                            +55.9           +35.4
+===============================  ==============  ==============
+
+Its repair, detailed route and sign-off had not run when this record was
+written.
 
 Input ports and hold buffers
 ----------------------------

@@ -97,9 +97,12 @@ What changed in this pass, each with the run that measured it:
 - After R18 the top's tree stage builds leaf clusters of at most ten
   registers within 25 um (the builder's own choice was 50 um). On global
   route of the tree database the latest register came to +36.1 ps from
-  the mean, against +54.1 ps with R18's tree (trial N1). This has not
-  been through routing or sign-off; the R18 figures above come from the
-  tree without it.
+  the mean, against +54.1 ps with R18's tree (trial N1). After the full
+  tree stage, the route stage's global route read -235.2 ps, TNS
+  -48,505 ps, hold -1.5 ps and no overflow (R18: -296.7 ps, -112,795 ps,
+  -7.9 ps, 1 marker), with the NW corner at +35.4 ps at most. This has
+  not been through repair, detailed routing or sign-off; the R18 figures
+  above come from the tree without it.
 
 Open, with their causes as far as traced (details in the R18 record):
 
