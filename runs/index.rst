@@ -55,6 +55,7 @@ R18    <0d1fa70    rfe        global rt.  -79.8    -1,356    -5.0     0         
 R18    <0d1fa70    rfe        global rt.  -296.7   -112,743  -14.7    1         not run  n.r.      r18_channel_clock_trunk.rst (trial P1, port registers moved on global-route parasitics, rejected)
 R18    bca0f8e     rfe        clock tree  -14.6    -130.0    +9.8     n/a       not run  n.r.      r18_channel_clock_trunk.rst (trial N1, clusters of ten within 25 um: latest register +36.1 ps on global route, taken)
 R18    bca0f8e     rfe        global rt.  -235.2   -48,505   -1.5     0         not run  n.r.      r18_channel_clock_trunk.rst (trial N1, route stage's global route before repair; R18: -296.7)
+R18    bca0f8e     rfe        global rt.  -68.5    -723      +2.2     0         not run  n.r.      r18_channel_clock_trunk.rst (trial N1, route stage repaired; R18: -33.9, hold -13.9)
 R18    57ed894     rfe_shard  sign-off    +12.3    0         +2.1     0         0        6,857     r18_channel_clock_trunk.rst (partition rebuilt byte for byte, SIGNOFF PASS)
 R18    57ed894     rfe        sign-off    -80.0    -1,624    -13.8    1         0        6,544     r18_channel_clock_trunk.rst (route stage, SIGNOFF FAIL, 2 router markers)
 =====  ==========  =========  ==========  =======  ========  =======  ========  =======  ========  ========================================

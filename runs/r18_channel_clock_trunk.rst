@@ -204,8 +204,13 @@ NW corner from the mean, global  +37.4, max      +27.1, max
 route                            +55.9           +35.4
 ===============================  ==============  ==============
 
-Its repair, detailed route and sign-off had not run when this record was
-written.
+Its repair with the router idle read 0.0 ps on its own estimates, and
+after the incremental route -68.5 ps, TNS -723 ps, hold +2.2 ps, no
+overflow and 69 slew pins in the flow's report (R18: -33.9 ps, -1,016 ps,
+-13.9 ps, 1 marker). Its worst paths are again input ports into their
+capture registers through hold buffers (post0_data[47], post1_data[37],
+post0_data[43]), then the router into lane_value (-48.3 ps). Its detailed
+route and sign-off had not run when this record was written.
 
 Input ports and hold buffers
 ----------------------------

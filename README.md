@@ -100,9 +100,11 @@ What changed in this pass, each with the run that measured it:
   the mean, against +54.1 ps with R18's tree (trial N1). After the full
   tree stage, the route stage's global route read -235.2 ps, TNS
   -48,505 ps, hold -1.5 ps and no overflow (R18: -296.7 ps, -112,795 ps,
-  -7.9 ps, 1 marker), with the NW corner at +35.4 ps at most. This has
-  not been through repair, detailed routing or sign-off; the R18 figures
-  above come from the tree without it.
+  -7.9 ps, 1 marker), with the NW corner at +35.4 ps at most. Its repair
+  reached -68.5 ps, TNS -723 ps and hold +2.2 ps (R18: -33.9 ps,
+  -1,016 ps, -13.9 ps), the worst paths again input ports through hold
+  buffers. It has not been through detailed routing or sign-off; the R18
+  figures above come from the tree without it.
 
 Open, with their causes as far as traced (details in the R18 record):
 
