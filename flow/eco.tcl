@@ -52,6 +52,7 @@ proc net_pins {} {
 set_global_routing_layer_adjustment M2-$max_signal_layer $route_adjustment
 
 if {[info exists channel_layers]} {
+  set die [[block] getDieArea]
   set rows [dict create]
   foreach inst [[block] getInsts] {
     if {[[$inst getMaster] getName] in $::env(BLACKBOXES)} {
@@ -61,8 +62,18 @@ if {[info exists channel_layers]} {
   }
   foreach {bottom row} $rows {
     set row [lsort -integer -index 0 $row]
+    set spans {}
     foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
-      set region [lmap value [list [lindex $west 1] $bottom [lindex $east 0] [lindex $west 2]] {expr {$value / 1000.0}}]
+      lappend spans [list [lindex $west 1] $bottom [lindex $east 0] [lindex $west 2]]
+    }
+    if {[info exists margin_layers] && $margin_layers} {
+      set first [lindex $row 0]
+      set last [lindex $row end]
+      lappend spans [list [$die xMin] $bottom [lindex $first 0] [lindex $first 2]]
+      lappend spans [list [lindex $last 1] $bottom [$die xMax] [lindex $last 2]]
+    }
+    foreach span $spans {
+      set region [lmap value $span {expr {$value / 1000.0}}]
       foreach layer $channel_layers {
         set_global_routing_region_adjustment $region -layer $layer -adjustment $channel_layer_adjustment
       }

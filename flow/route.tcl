@@ -20,8 +20,12 @@ set_global_routing_layer_adjustment M2-$max_signal_layer $route_adjustment
 # Between two partitions of one row the channel holds only buffers and the
 # wires that cross it end to end. On M2 and M3 such a wire of 150 um broke
 # the slew limit after extraction (run R15), so those layers keep only what
-# the buffers' pins need there and the long wires take M5 and M7.
+# the buffers' pins need there and the long wires take M5 and M7. The die's
+# margins beside the partitions hold no cell at all, and a wire from the
+# strip to the horizontal channel ran 143 um on M3 there (run R18), so with
+# margin_layers set they lose the same layers.
 if {[info exists channel_layers]} {
+  set die [[block] getDieArea]
   set rows [dict create]
   foreach inst [[block] getInsts] {
     if {[[$inst getMaster] getName] in $::env(BLACKBOXES)} {
@@ -31,12 +35,22 @@ if {[info exists channel_layers]} {
   }
   foreach {bottom row} $rows {
     set row [lsort -integer -index 0 $row]
+    set spans {}
     foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
-      set region [lmap value [list [lindex $west 1] $bottom [lindex $east 0] [lindex $west 2]] {expr {$value / 1000.0}}]
+      lappend spans channel [list [lindex $west 1] $bottom [lindex $east 0] [lindex $west 2]]
+    }
+    if {[info exists margin_layers] && $margin_layers} {
+      set first [lindex $row 0]
+      set last [lindex $row end]
+      lappend spans margin [list [$die xMin] $bottom [lindex $first 0] [lindex $first 2]]
+      lappend spans margin [list [lindex $last 1] $bottom [$die xMax] [lindex $last 2]]
+    }
+    foreach {kind span} $spans {
+      set region [lmap value $span {expr {$value / 1000.0}}]
       foreach layer $channel_layers {
         set_global_routing_region_adjustment $region -layer $layer -adjustment $channel_layer_adjustment
       }
-      puts "flow: route: $channel_layers at $channel_layer_adjustment adjustment in the channel $region"
+      puts "flow: route: $channel_layers at $channel_layer_adjustment adjustment in the $kind $region"
     }
   }
 }
@@ -63,6 +77,98 @@ write_db $build_dir/7_route.global.odb
 estimate_parasitics -global_routing
 report_stage_timing 7_route.global
 
+# --------------------------------------------------------------------------
+# Hold buffers behind the data inputs
+# --------------------------------------------------------------------------
+
+# The tree stage sizes these on placement estimates. On global-route
+# parasitics post0_data[47] carried two HB4 where one met hold with 18 ps
+# to spare, and setup repair then traded them for plain buffers and back
+# (trial N1 of run R18). With input_hold_again they are removed here, and
+# hold repair makes them again on the routed estimates.
+proc input_hold_buffers {} {
+  set found {}
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set nets [list $net]
+    for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {![string match HB*xp67_ASAP7_75t_* $master] && ![string match BUFx*_ASAP7_75t_* $master]} {
+            continue
+          }
+          if {[string match HB* $master] && [string match hold* [$inst getName]]} {
+            lappend found [$inst getName]
+          }
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [lsort -unique $found]
+}
+if {[info exists input_hold_again] && $input_hold_again} {
+  set names [input_hold_buffers]
+  puts "flow: route: [llength $names] hold buffers behind the data inputs removed"
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  report_stage_timing 7_route.input_hold_removed
+}
+
+# A hold buffer is a weak cell. Where repair put one at the driver's end of
+# a long wire, it drove that wire in 200 ps at SS (post2_data[43], trial H1
+# of run R19). With hold_buffers_at_loads, each one that drives a single
+# pin further than hold_buffer_reach um away moves beside that pin before
+# legalization.
+proc move_hold_buffers_to_loads {} {
+  global hold_buffer_reach
+  set reach [expr {round($hold_buffer_reach * [[block] getDbUnitsPerMicron])}]
+  set moved 0
+  foreach inst [[block] getInsts] {
+    if {![string match HB*xp67_ASAP7_75t_* [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads $load
+          }
+        }
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    if {!$found} {
+      continue
+    }
+    lassign [$inst getLocation] bx by
+    if {abs($x - $bx) + abs($y - $by) > $reach} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  puts "flow: route: $moved hold buffers moved beside their loads"
+}
+
 # Repair on global-route parasitics is skipped where congestion leaves
 # them meaningless (route_repair 0), hold repair included. With
 # route_repair_router_idle, repair runs with the global router idle, and
@@ -70,21 +176,41 @@ report_stage_timing 7_route.global
 # the platform's own script orders it: on the tree database of R17's clean
 # checkout that repaired to -81.0 ps and hold +0.2 ps on global-route
 # parasitics, where repair inside the incremental router had stopped on
-# GRT-0232 at -210.4 ps and hold -104.2 ps (trial R2).
+# GRT-0232 at -210.4 ps and hold -104.2 ps (trial R2). Repair reads the
+# nets that it makes on placement estimates, and their routes then cost up
+# to 70 ps (trial N1 of run R18: 0.0 ps repaired, -68.5 ps routed). Each
+# further round of route_repair_rounds repairs on the routes of the round
+# before.
 if {[info exists route_repair_router_idle] && $route_repair_router_idle &&
     (![info exists route_repair] || $route_repair)} {
-  repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
-  repair_timing -setup -repair_tns 100
-  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
-  report_stage_timing 7_route.repaired_estimate
-  global_route -start_incremental
-  detailed_placement
-  if {[catch {global_route -end_incremental -allow_congestion \
-      -congestion_report_file $build_dir/7_route.incremental.congestion.rpt} message]} {
-    puts "flow: route: incremental global route stopped ($message), routed again in full"
-    global_route -congestion_iterations $route_iterations -allow_congestion -verbose \
-      -congestion_report_file $build_dir/7_route.incremental.congestion.rpt
+  if {![info exists route_repair_rounds]} {
+    set route_repair_rounds 1
+  }
+  for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+    repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+    repair_timing -setup -repair_tns 100
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+    if {[info exists hold_buffers_at_loads] && $hold_buffers_at_loads} {
+      move_hold_buffers_to_loads
+    }
+    if {$round < $route_repair_rounds} {
+      report_stage_timing 7_route.repaired_estimate_round$round
+    } else {
+      report_stage_timing 7_route.repaired_estimate
+    }
+    global_route -start_incremental
+    detailed_placement
+    if {[catch {global_route -end_incremental -allow_congestion \
+        -congestion_report_file $build_dir/7_route.incremental.congestion.rpt} message]} {
+      puts "flow: route: incremental global route stopped ($message), routed again in full"
+      global_route -congestion_iterations $route_iterations -allow_congestion -verbose \
+        -congestion_report_file $build_dir/7_route.incremental.congestion.rpt
+    }
+    if {$round < $route_repair_rounds} {
+      estimate_parasitics -global_routing
+      report_stage_timing 7_route.repaired_round$round
+    }
   }
 } else {
   # Repair inside the incremental router, as the partition routes

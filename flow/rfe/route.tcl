@@ -33,3 +33,19 @@ set route_slew_margin 20
 # taps (GRT-0113), and repair later stopped in the router (GRT-0228, run R16).
 set channel_layers           {M3}
 set channel_layer_adjustment 0.8
+
+# The die's margins beside the partitions lose the same layers. A wire from
+# the strip to the horizontal channel ran 143 um on M3 down the west margin
+# (run R18), where no repeater can stand.
+set margin_layers 1
+
+# Route-stage repair on N1's tree database, on global-route parasitics
+# (trials of run R19):
+#   one round, hold buffers kept (N1)         -68.5 ps  TNS   -723 ps  hold  +2.2 ps
+#   input hold buffers again, margins (H2)    -49.2 ps  TNS   -603 ps  hold -14.1 ps
+#   H2 and a second round (H3)                -42.7 ps  TNS    -74 ps  hold  +7.6 ps
+#   H3 and hold buffers beside loads (H4)     -10.7 ps  TNS    -22 ps  hold  +5.3 ps
+set input_hold_again      1
+set route_repair_rounds   2
+set hold_buffers_at_loads 1
+set hold_buffer_reach     10
