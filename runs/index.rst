@@ -58,6 +58,10 @@ R18    bca0f8e     rfe        global rt.  -235.2   -48,505   -1.5     0         
 R18    bca0f8e     rfe        global rt.  -68.5    -723      +2.2     0         not run  n.r.      r18_channel_clock_trunk.rst (trial N1, route stage repaired; R18: -33.9, hold -13.9)
 R18    57ed894     rfe_shard  sign-off    +12.3    0         +2.1     0         0        6,857     r18_channel_clock_trunk.rst (partition rebuilt byte for byte, SIGNOFF PASS)
 R18    57ed894     rfe        sign-off    -80.0    -1,624    -13.8    1         0        6,544     r18_channel_clock_trunk.rst (route stage, SIGNOFF FAIL, 2 router markers)
+R19    <38440bf    rfe        global rt.  -92.8    -1,142    -41.3    0         not run  n.r.      r19_clean_checkout.rst (trial H1, input hold buffers made again)
+R19    <38440bf    rfe        global rt.  -49.2    -603      -14.1    0         not run  n.r.      r19_clean_checkout.rst (trial H2, H1 and M3 closed in the die margins)
+R19    <38440bf    rfe        global rt.  -42.7    -74       +7.6     0         not run  n.r.      r19_clean_checkout.rst (trial H3, H2 and a second repair round)
+R19    38440bf     rfe        global rt.  -10.7    -22       +5.3     0         not run  n.r.      r19_clean_checkout.rst (trial H4, H3 and hold buffers beside their loads, taken)
 =====  ==========  =========  ==========  =======  ========  =======  ========  =======  ========  ========================================
 
 Verification runs that decided something are recorded beside these:
