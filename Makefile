@@ -568,8 +568,11 @@ signoff:
 # remade by `signoff run signoff/LEVEL.toml --only power`.
 HANDOFF = build/handoff
 
+# The top's abstract is made at the thread count that built the top, which
+# every stage's stamp holds; at the default count the stamps change and the
+# top is built again from placement.
 handoff:
-	$(MAKE) --no-print-directory LEVEL=rfe abstract
+	$(MAKE) --no-print-directory LEVEL=rfe THREADS=$(TOP_THREADS) abstract
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rfe_shard $(HANDOFF)/rfe
 	cp build/rfe_shard/8_final.gds $(HANDOFF)/rfe_shard/rfe_shard.gds
