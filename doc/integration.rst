@@ -278,8 +278,8 @@ own sign-off figure.
 =====================  ========  =========================================
 Level                  Power     Run
 =====================  ========  =========================================
-``rfe``, whole block   113.7 mW  R18, commit 57ed894
-``rfe_shard``, alone   20.34 mW  R18, commit 57ed894
+``rfe``, whole block   111.8 mW  R19, commit 38440bf
+``rfe_shard``, alone   20.34 mW  R19, commit 38440bf
 =====================  ========  =========================================
 
 SRAM power is the specification's figure for each macro, so these are

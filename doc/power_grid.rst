@@ -372,8 +372,17 @@ the partition unchanged) reads the top at 9.91 mV (1.572%) on VDD and
 Summed at 1.25 times, VDD reaches 17.28 mV (2.743%) and VSS 14.79 mV
 (2.347%) against 18.90 mV, and the hot-spot scan's worst windows read
 1.365% on VDD, from (0, 356) to (10, 366) um, and 1.255% on VSS, from
-(0, 337) to (10, 347) um. The maps in runs/img (rfe_ir_VDD.png,
-rfe_ir_VSS.png, hotspot_VDD.png, hotspot_VSS.png) are those of R18, and
-the partition's rfe_shard_ir_*.png those of R17, whose partition R18
-reproduced.
+(0, 337) to (10, 347) um.
+
+Run R19 (clean checkout, commit 38440bf, both levels rebuilt, the top from
+its route stage) reads the partition as above and the top at 8.80 mV
+(1.396%) on VDD and 8.55 mV (1.358%) on VSS at 111.82 mW, with the worst
+points at (4.7, 367.5) and (4.4, 341.8) um. Summed at 1.25 times, VDD
+reaches 15.89 mV (2.523%) and VSS 14.00 mV (2.223%) against 18.90 mV, and
+the hot-spot scan's worst windows read 1.220% on VDD, from (0, 358) to
+(10, 368) um, and 1.121% on VSS, from (0, 337) to (10, 347) um, with the
+top dropping 0.73 to 0.91 mV (VDD) and 0.42 to 0.62 mV (VSS) at the
+partition pins. The maps in runs/img (rfe_ir_VDD.png, rfe_ir_VSS.png,
+rfe_shard_ir_VDD.png, rfe_shard_ir_VSS.png, hotspot_VDD.png,
+hotspot_VSS.png) are those of R19.
 

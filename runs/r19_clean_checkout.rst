@@ -88,3 +88,119 @@ changes only the route stage's script and the top's route settings, was
 pulled into that checkout at 20:50, while the top's tree stage ran and
 before its route stage started. No earlier stage reads those files, and
 the partition's route stage runs the same commands with either commit.
+The partition ran at four threads and the top at six, as ``make
+signoff`` sets them. The top's placement and tree databases came out
+byte for byte as those of R17's placement and trial N1, and its route
+stage repeated H4's figures up to detailed routing. Detailed routing
+reached no violation in its eighth iteration; R18's had kept two markers
+at u_shard1's east edge for 55 iterations.
+
+Sign-off
+--------
+
+The partition gives SIGNOFF PASS, 28 checks with the lock compared:
+setup +12.3 ps, hold +2.1 ps, port skew 32.1 ps and 20.34 mW, as in R17
+and R18.
+
+The top gives SIGNOFF FAIL: 24 checks pass, among them DRC (no judged
+marker on 145 of 722 windows), LVS, grid, IR, power, levels, equivalence,
+gate simulation, coverage, mutants and crossings. Its lines for the
+misses:
+
+::
+
+  fail setup/func/SS: -0.045352 ns (at least 0), g_emb[2].u_lane.u_port.capture_valid$_SDFF_PP0_/QN
+       to g_emb[2].u_lane.eb_valid$_SDFF_PP0_/D; 87 of 13716 endpoints miss, by 1.089 ns in all
+  fail hold/shift/SS: -0.014473 ns (at least 0), scan_in[40] to
+       g_emb[0].u_lane.u_port.capture_data[27]$_DFF_P_/SI; 1 of 19911 endpoints miss
+  fail slew/func/SS: 77 pins over; worst wire18213/A 0.4836 ns (at most 0.32)
+  fail die_area_um2: 70303 (at most 67400)
+  fail pending/rules/*: nothing fails under the pending row rfe:routing:rules/*: remove the row
+  fail pending/port_skew/*: nothing fails under the pending row rfe:clocks:port_skew/*: remove the row
+
+The last two are the pending rows for port skew and routing markers,
+under which nothing failed any more. They are removed, and ``signoff run
+signoff/rfe.toml --only clocks,routing`` on the same databases (folder
+rfe_pending_check) then passes both: routing 6 of 6 items, clocks 13 of
+13 with port skew 33.9 ps.
+
+The table compares the top's sign-off with R18's.
+
+======================  ===============================  ===============================
+Item                    R18 (route stage)                R19 (route stage)
+======================  ===============================  ===============================
+Setup, func SS          -80.0 ps, 100 endpoints          -45.4 ps, 87 endpoints,
+                                                         TNS -1,089 ps
+Hold                    -13.8 ps shift FF, -9.5 ps       -14.5 ps shift SS, -7.7 ps
+                        func FF (scan_in[42])            func FF (scan_in[40], one
+                                                         endpoint)
+Slew pins over, SS      188                              77
+Port skew               52.4 ps, 27 registers            33.9 ps (passes)
+Router markers          2                                0 (passes)
+Power                   113.75 mW                        111.82 mW
+IR at virus power       VDD 1.572%, VSS 1.457%           VDD 1.396%, VSS 1.358%
+Die area                70,303 um2                       70,303 um2
+======================  ===============================  ===============================
+
+The 87 setup misses start at res_ready (45, into the result FIFO's skid
+registers), at the embedding ports' capture_valid and counters (20, into
+eb_valid and the query buffers' write data), at the router's select
+registers (11, into lane registers of the horizontal channel) and in the
+posting ingress (11). res_ready reaches its port buffer through an HB4
+that hold repair put on its stem (114.5 ps at SS), and the channel's
+registers take their data over about 150 um from the strip with no
+repeater site between, for instance 233 ps in the last wire buffer before
+g_emb[2].u_lane.eb_valid. The hold miss is a scan input into a port
+register of the strip's NW corner whose clock arrives 87 ps after the
+reference's at SS, counting early against late. Of the 77 slew pins, 25
+are inputs of the channel's lane registers, 29 placement buffers on
+single nets of about 140 um from the strip, 9 the strip's embedding data
+inverters driving 150 um of M7 to the partitions, and 5 APB ports on
+140 um of M5 to the south edge.
+
+Own checks
+----------
+
+``make signoff`` ran the own checks after both sign-offs:
+
+==========================  ===============================================
+Own check                   R19
+==========================  ===============================================
+scan_sim                    pass, 10 of 10 partition chains, 50 of 50 block
+                            chains
+check_layout                partition pass; top fails on utilization only
+                            (42.8% against 53%)
+slvt_share                  pass, 5.6% (8,570 of 152,677 cells)
+flat_timing                 fail: func SS setup -45 ps (75 endpoints) and
+                            hold -15 ps, func FF hold -6 ps, shift hold
+                            -39 ps at SS (2 endpoints) and -32 ps at FF (53:
+                            scan_in and embedding and posting inputs into
+                            port registers of the strip, and rst_n)
+ir_scaled                   pass, 2.523% VDD and 2.223% VSS at 1.25 times
+hotspot                     pass, worst windows 1.220% VDD, 1.121% VSS
+each _test target           pass (each rejects its bad input)
+==========================  ===============================================
+
+Flat timing reads the port budgets from the mean of every register of
+both levels, which the partitions' registers dominate, and those are
+clocked earlier than the top's port registers in the strip's NW corner.
+
+Hand-off
+--------
+
+``make handoff`` first ran the top's abstract at the Makefile's default of
+four threads. The stamps of R19's top hold six, so the place stage's stamp
+was rewritten and the place stage started again. It was stopped within
+two minutes, before it wrote any database; only its log was overwritten.
+The stamp was then rewritten by the stamp script at six threads, which
+gave the content that stages 3 to 8 had been built with, and its date was
+set back to before 5_place.odb so that make keeps the databases. The
+handoff target now passes TOP_THREADS (3e654d9), and ``make handoff`` then
+wrote every view from R19's databases.
+
+Not run or not closed
+---------------------
+
+The ECO stage is off the default path and was not part of this run. The
+top's setup, hold and slew misses and its die-area goal stay open in
+signoff/pending.
