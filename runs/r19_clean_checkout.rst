@@ -198,6 +198,19 @@ set back to before 5_place.odb so that make keeps the databases. The
 handoff target now passes TOP_THREADS (3e654d9), and ``make handoff`` then
 wrote every view from R19's databases.
 
+Trial H5: a fanout limit in the route stage
+-------------------------------------------
+
+R18's slew misses included two nets of 114 and 79 loads, each driven by
+one BUFx10. Trial H5 set a fanout limit of 32 in the route stage before
+repair, on N1's tree database with H4's flow, and ran it through detailed
+routing (no violation) and the final stage's extraction. It read -120.9
+ps (TNS -1,020 ps, g_emb[1]'s counter into eb_data[112]), hold -3.1 ps
+and 78 slew pins, against R19's -45.4 ps, -1,103 ps, -14.4 ps and 77 on
+the same extraction. In R19 the two wide nets are no longer among the
+slew misses, since their routes changed with M3 closed in the margins.
+The limit was not taken.
+
 Not run or not closed
 ---------------------
 
