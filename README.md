@@ -173,7 +173,9 @@ minutes on one of c53c398 at `THREADS=4` beside two flow runs, 12
 minutes on one of fbc8793 at `THREADS=8` beside a partition route, and 16,
 17 and 18 minutes on ones of e641809, d4aa8c9 and 61eb147 at `THREADS=4`
 beside top flow runs, 17 minutes on ones of 57ed894 and 2b45eb8 and 16
-on one of 5e93f9c at `THREADS=4` beside top flow runs.
+on one of 5e93f9c at `THREADS=4` beside top flow runs, and 16 and 18
+minutes on ones of 8fb5301 and c9dae18 at `THREADS=4` beside top flow
+runs.
 
 ## Tools
 
