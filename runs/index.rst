@@ -65,6 +65,7 @@ R19    38440bf     rfe        global rt.  -10.7    -22       +5.3     0         
 R19    38440bf     rfe_shard  sign-off    +12.3    0         +2.1     0         0        6,857     r19_clean_checkout.rst (clean checkout, SIGNOFF PASS)
 R19    38440bf     rfe        sign-off    -45.4    -1,089    -14.5    0         0        6,464     r19_clean_checkout.rst (clean checkout, route stage, SIGNOFF FAIL; port skew and routing pass)
 R19    <3e654d9    rfe        final       -120.9   -1,020    -3.1     0         not run  n.r.      r19_clean_checkout.rst (trial H5, fanout limit of 32 in the route stage, rejected)
+R19    3e654d9     rfe        ECO         -255.2   -2,249    +10.2    0         not run  n.r.      r19_clean_checkout.rst (trial E2, ECO stage on R19's route database, 4 router markers, not taken)
 =====  ==========  =========  ==========  =======  ========  =======  ========  =======  ========  ========================================
 
 Verification runs that decided something are recorded beside these:

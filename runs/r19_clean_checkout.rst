@@ -211,6 +211,26 @@ the same extraction. In R19 the two wide nets are no longer among the
 slew misses, since their routes changed with M3 closed in the margins.
 The limit was not taken.
 
+Trial E2: the ECO stage on R19's route database
+-----------------------------------------------
+
+Trial E2 ran the ECO stage, one round, on R19's routed top (four
+threads). Its extraction matched sign-off (-45.4 ps, 77 slew pins, hold
+-14.4 ps), and repair reached 0.0 ps and hold +10.2 ps on it with 232
+cells added and 86 resized. 659 nets were routed again. The first
+detailed route left one short on M6 at u_shard1's east edge (net18342, a
+new net in the die's east margin), and the three cleanups left 2, 3 and 4
+such markers. The ECO's own extraction then read:
+
+::
+
+  flow: 7_eco: worst setup slack -255.2 ps, tns -2248.8 ps, worst hold slack 10.2 ps
+  flow: 7_eco: 35 slew violators, 0 capacitance violators
+
+Hold and most slew misses are gone, but the rerouted net from the strip
+to lane_value[122] now runs 74.9 fF behind a BUFx16f (296 ps of wire),
+as in trial E1 of R18. The ECO stays off the default path.
+
 Not run or not closed
 ---------------------
 
