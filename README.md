@@ -104,6 +104,11 @@ Open, with their causes as far as traced (details in the R19 record):
 - The scan and embedding port registers of the strip's NW corner are
   clocked late against both the top's mean and, in flat timing, the
   partitions' registers.
+- The ECO stage on R19's route database (trial E2) cleared the hold miss
+  and 42 of the 77 slew pins, but its reroute of a net from the strip to
+  the channel took setup to -255 ps and left four shorts at u_shard1's
+  edge, so it stays off the default path. A fanout limit in the route
+  stage (trial H5) did not help either.
 
 RTL freeze was declared at commit f208bbf. The changes since then each name
 the report that called for them in their commit.
