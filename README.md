@@ -99,7 +99,7 @@ Open, with their causes as far as traced (details in the R19 record):
   run about 150 um with no repeater site between them: the channel's
   lane registers and eb_valid take the setup and slew misses there.
 - Hold repair puts a hold buffer on res_ready's stem, ahead of its port
-  buffer, and every path from res_ready to the 64 skid registers pays
+  buffer, and every path from res_ready to the skid registers pays
   its 115 ps at SS.
 - The scan and embedding port registers of the strip's NW corner are
   clocked late against both the top's mean and, in flat timing, the
