@@ -229,6 +229,95 @@ proc pack_items {items bottom row_count} {
   return [list $placed [expr {$worst / double([[block] getDbUnitsPerMicron])}]]
 }
 
+# Registers and macros that start the paths into a register's D input,
+# through at most depth levels of logic
+proc fanin_start_points {register depth} {
+  set found {}
+  set seen [dict create]
+  set frontier [list $register]
+  for {set level 0} {$level < $depth && [llength $frontier]} {incr level} {
+    set next {}
+    foreach cell $frontier {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isInputSignal] || ($level == 0 && [[$iterm getMTerm] getName] ne "D")} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+          continue
+        }
+        set inst [$driver getInst]
+        if {$inst eq $register || [dict exists $seen [$inst getName]]} {
+          continue
+        }
+        dict set seen [$inst getName] 1
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master isBlock]} {
+          lappend found $inst
+        } else {
+          lappend next $inst
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# A transport register of the strip further than the reach from the centre
+# of its inputs moves back to the reach, on the line towards its pin. Its
+# D cone then stays short and the rest of the run to the pin falls in the
+# partition input's budget. Left free, the embedding lanes' data registers
+# of shards 1 and 3 stood above their pins, about 100 um from their inputs,
+# with 113 um of wire inside the lane select path (trial T6 of run R21).
+proc strip_register_target {register pin_x strip_bottom} {
+  global transport_fanin_reach
+  if {![info exists transport_fanin_reach]} {
+    return ""
+  }
+  set starts [fanin_start_points $register 12]
+  if {![llength $starts]} {
+    return ""
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach inst $starts {
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set centre_x [expr {$sum_x / [llength $starts]}]
+  set centre_y [expr {$sum_y / [llength $starts]}]
+  set box [$register getBBox]
+  set reach [expr {$transport_fanin_reach * [[block] getDbUnitsPerMicron]}]
+  if {hypot([$box xMin] - $centre_x, [$box yMin] - $centre_y) <= $reach} {
+    return ""
+  }
+  set length [expr {hypot($pin_x - $centre_x, $strip_bottom - $centre_y)}]
+  if {$length <= $reach} {
+    return ""
+  }
+  set x [expr {$centre_x + ($pin_x - $centre_x) * $reach / $length}]
+  set y [expr {max($strip_bottom, $centre_y + ($strip_bottom - $centre_y) * $reach / $length)}]
+  return [list $x $y]
+}
+
+# Row whose bottom lies nearest at or below y (dbu)
+proc row_at_or_below {y} {
+  set best ""
+  foreach row [[block] getRows] {
+    set bottom [[$row getBBox] yMin]
+    if {$bottom <= $y && ($best eq "" || $bottom > $best)} {
+      set best $bottom
+    }
+  }
+  return $best
+}
+
 # --------------------------------------------------------------------------
 # Transport band
 # --------------------------------------------------------------------------
@@ -264,26 +353,31 @@ proc place_partition_pin_buffers {} {
 # strip, in the horizontal channel or a margin, moves into a band at the
 # strip's south edge at the same x, so that its wire over a north partition
 # lies between the register and its partition pin. Registers already in
-# the strip stay free: the embedding lanes' data registers stand there, and
-# held down in the band they drew the lane's select, a net of fanout 97,
-# about 100 um east to shards 1 and 3 (trial T2 of run R21). A register that
+# the strip stay out of the band: the embedding lanes' data registers stand
+# there, and held down in the band they drew the lane's select, a net of
+# fanout 97, about 100 um east to shards 1 and 3 (trial T2 of run R21).
+# Those further than the reach from their inputs are held at the reach
+# instead (strip_register_target). A register that
 # drives pins of several partitions (the reset, the query flag and the
 # first end-of-query lane after synthesis merged their copies) stays free
 # as well.
 proc place_transport_registers {} {
-  global transport_rows
+  global transport_rows transport_fanin_reach
   set partitions [partition_insts]
   set strip_bottom 0
   foreach inst $partitions {
     set strip_bottom [expr {max($strip_bottom, [[$inst getBBox] yMax])}]
   }
   set owners [dict create]
+  set pin_xs [dict create]
+  set near_fanin {}
   set chain_cells [dict create]
   foreach partition $partitions {
     foreach chain [transport_chains $partition] {
       lassign $chain pin_x cells
       set register [lindex $cells 0]
       dict set owners $register [$partition getName] 1
+      dict set pin_xs $register $pin_x
       dict set chain_cells $register {}
       foreach inst [lrange $cells 1 end] {
         dict set chain_cells $register $inst 1
@@ -301,6 +395,10 @@ proc place_transport_registers {} {
     }
     if {[[$register getBBox] yMin] >= $strip_bottom} {
       incr in_strip
+      set target [strip_register_target $register [dict get $pin_xs $register] $strip_bottom]
+      if {$target ne ""} {
+        lappend near_fanin [list $register {*}$target]
+      }
       continue
     }
     set cells [concat [list $register] [dict keys [dict get $chain_cells $register]]]
@@ -309,6 +407,16 @@ proc place_transport_registers {} {
     set released [concat $released [lrange $cells 1 end]]
   }
   puts "flow: place: $in_strip transport registers in the strip and $shared that drive pins of several partitions stay free"
+  if {[llength $near_fanin]} {
+    set worst 0
+    foreach item $near_fanin {
+      lassign $item register x y
+      lassign [pack_items [list [list $x [list $register]]] [row_at_or_below $y] 2] placed off
+      set worst [expr {max($worst, $off)}]
+    }
+    puts [format "flow: place: %d transport registers of the strip held within %.0f um of their inputs, furthest %.1f um off its place" \
+      [llength $near_fanin] $transport_fanin_reach $worst]
+  }
   lassign [pack_items $registers $strip_bottom $transport_rows] placed worst
   puts [format "flow: place: %d transport registers, %d cells in the strip's band, furthest %.1f um off its place" \
     [llength $registers] $placed $worst]

@@ -30,6 +30,10 @@ set transport_rows  20
 set pin_buffer_rows 4
 set pin_buffer_cell BUFx4_ASAP7_75t_L
 
+# Transport registers of the strip stay this close to the centre of their
+# inputs (um)
+set transport_fanin_reach 40
+
 # Layout rule: pin buffers this close to their pins (um)
 set pin_buffer_reach 6
 
