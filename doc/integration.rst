@@ -278,8 +278,8 @@ own sign-off figure.
 =====================  ========  =========================================
 Level                  Power     Run
 =====================  ========  =========================================
-``rfe``, whole block   111.8 mW  R20, commit 5c1fea7 (release 1.0)
-``rfe_shard``, alone   20.34 mW  R20, commit 5c1fea7 (release 1.0)
+``rfe``, whole block   111.2 mW  R22, commit 67e244e (release 1.1)
+``rfe_shard``, alone   20.34 mW  R22, commit 67e244e (release 1.1)
 =====================  ========  =========================================
 
 SRAM power is the specification's figure for each macro, so these are

@@ -385,8 +385,15 @@ top dropping 0.73 to 0.91 mV (VDD) and 0.42 to 0.62 mV (VSS) at the
 partition pins. Run R20 (clean checkout, commit 5c1fea7, release 1.0)
 adds 49 hold buffers to R19's top by its ECO and reads the same drops at
 both levels (top 1.396% VDD and 1.358% VSS at 111.83 mW, 2.523% and
-2.223% summed at 1.25 times, hot-spot windows 1.220% and 1.121%). The
-maps in runs/img (rfe_ir_VDD.png, rfe_ir_VSS.png, rfe_shard_ir_VDD.png,
+2.223% summed at 1.25 times, hot-spot windows 1.220% and 1.121%). Run
+R22 (clean checkout, commit 67e244e, release 1.1), with the transport
+band and a new placement of the top on the same grid, reads the top at
+8.63 mV (1.369%) on VDD and 7.90 mV (1.253%) on VSS at 111.24 mW, with the
+worst points at (4.4, 366.9) and (5.8, 349.9) um. Summed at 1.25 times,
+VDD reaches 15.68 mV (2.489%) and VSS 13.18 mV (2.092%), and the hot-spot
+scan's worst windows read 1.208% on VDD, from (0, 360) to (10, 370) um,
+and 1.062% on VSS, from (0, 335) to (10, 345) um. The maps in runs/img
+(rfe_ir_VDD.png, rfe_ir_VSS.png, rfe_shard_ir_VDD.png,
 rfe_shard_ir_VSS.png, hotspot_VDD.png, hotspot_VSS.png) are those of
-R20.
+R22.
 

@@ -672,6 +672,18 @@ the extracted setup slack on those paths fell from +66 ps (run R20) to
 -62.6 ps (trial T2 of run R21). The run from such a register to its pins
 lies in the transport budget, which it used to +402 ps of slack in R20.
 
+Left free, the same data registers were still pulled to their pins by the
+second global placement, about 100 um from the registers and macros that
+start their input paths. A register of the strip that stands further than
+40 um from the centre of those start points after the first global
+placement is therefore held at 40 um from that centre, on the line to its
+pin. The 40 um lies well below the median distances of 72 and 91 um at
+which the data registers of shards 2 and 0 met setup (worst +108.5 and
++52.0 ps), and of 97 and 108 um at which those of shards 3 and 1 missed
+it (-53.5 and -5.2 ps, trial T6 of run R21, measured in run R22). In
+trial T7 of run R22, 312 of the 473 strip registers were held so, and no
+data or lane register failed setup after extraction.
+
 The crossing takes about 150 um of M7 and a via stack at each end. At the
 fitted layer figures (section Parasitic estimates) that is 1.9 kohm and
 23 fF, an Elmore delay of about 22 ps. With the register's clock to output,

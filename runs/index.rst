@@ -85,6 +85,13 @@ R21    <2e316df    rfe        placement   -3.7     -21.7     not run  0         
 R21    2e316df     rfe        placement   -4.4     -22.7     not run  0         not run  n.r.      r21_transport_band.rst (trial T6, band only below the strip, fitted placement wire figure)
 R21    2e316df     rfe        global rt.  +20.1    0         +8.4     0         not run  n.r.      r21_transport_band.rst (trial T6 after repair with a 20 ps margin)
 R21    2e316df     rfe        ECO         -53.5    -684      +10.0    0         n.r.     n.r.      r21_transport_band.rst (trial T6 after extraction, round 1, 423 slew violators, ECO route left 11 violations)
+R22    67e244e     rfe        global rt.  +6.2     0         +0.2     0         not run  n.r.      r22_clean_run_fanin_reach.rst (clean checkout, route stage repaired with the 20 ps margin)
+R22    67e244e     rfe        ECO         -26.9    -598      +9.2     0         642      n.r.      r22_clean_run_fanin_reach.rst (clean checkout, after extraction; DRC column: the router's own report)
+R22    67e244e     rfe_shard  sign-off    +12.3    0         +2.1     0         0        6,857     r22_clean_run_fanin_reach.rst (clean checkout, SIGNOFF PASS)
+R22    67e244e     rfe        sign-off    -26.9    -464      +9.2     0         0        6,417     r22_clean_run_fanin_reach.rst (clean checkout, hold-only ECO, SIGNOFF OPEN, 126 slew pins; release 1.1)
+R22    4c05872     rfe        placement   -4.5     -16.6     not run  0         not run  n.r.      r22_clean_run_fanin_reach.rst (trial T7, strip registers within 40 um of their inputs)
+R22    4c05872     rfe        global rt.  -3.0     -14.2     +0.3     0         not run  n.r.      r22_clean_run_fanin_reach.rst (trial T7 after repair with a 20 ps margin)
+R22    4c05872     rfe        sign-off    -25.2    -37       -2.1     0         not run  6,476     r22_clean_run_fanin_reach.rst (trial T7, layout, timing and goals only, 67 slew pins, 5 routing shorts of one net)
 =====  ==========  =========  ==========  =======  ========  =======  ========  =======  ========  ========================================
 
 Verification runs that decided something are recorded beside these:

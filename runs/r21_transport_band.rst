@@ -144,9 +144,10 @@ south end (paddr[0]'s BUFx2 at 2.2 um from its pin, against 146 um in
 R20) and drove the 141 um up the channel to the APB unit, where repair
 added no repeater on that net.
 
-The congestion maps in ``runs/img`` (``rfe_congestion.png`` for all
-layers, ``rfe_congestion_m7.png`` for M7) come from T6's global route
-(``make LEVEL=rfe congestion_image``). They show no overflow, and M7 over
+The congestion maps committed with this record (``rfe_congestion.png``
+for all layers, ``rfe_congestion_m7.png`` for M7) came from T6's global
+route (``make LEVEL=rfe congestion_image``). Run R22 replaced them with
+its own. They show no overflow, and M7 over
 the north partitions busiest above the partitions' pin cluster.
 
 Fitted parasitics

@@ -14,101 +14,82 @@ partitions (`rfe_shard`) of 1,024 candidates each and a top level (`rfe`)
 with the stream ingress, posting router, query buffers, merge, result FIFO
 and APB registers. It holds 23 SRAM macros.
 
-![Top rfe after routing, run R20 (commit 5c1fea7)](runs/img/rfe_final.png)
+![Top rfe after routing, run R22 (commit 67e244e)](runs/img/rfe_final.png)
 
 The design is specified in `doc/` (start with `doc/index.rst`). The
 interface document is the contract for the ports, formats and registers.
 
 ## Status
 
-The block is **not signed off**. Release 1.0 is made from commit 5c1fea7
-and its run R20, with the misses below listed in `signoff/pending`.
-
-Run R20 (record in `runs/r20_layers_hold_eco.rst`) is `make signoff`
-from a clean checkout of 9192491 with an empty build folder, into which
-5c1fea7 was pulled before the top's route stage. 5c1fea7 changes the ECO
-stage's script, the top's route settings and the Makefile's choice of
-the top's final stage, which no earlier stage reads. A commit made in
-between (cda9cc8) had started the top's route stage, which was stopped
-and run again; see the record.
+The block is **not signed off**. Release 1.1 is made from commit 67e244e
+and its run R22 (record in `runs/r22_clean_run_fanin_reach.rst`): one
+uninterrupted `make signoff SIGNOFF_ARGS=--record` of that commit from a
+clean checkout with an empty build folder. The misses below are listed in
+`signoff/pending`. Release 1.0 (5c1fea7, run R20) is the one before.
 
 The partition `rfe_shard` gives SIGNOFF PASS, 28 checks with the locked
 limits compared: setup +12.3 ps, hold +2.1 ps, port skew 32.1 ps and
-20.34 mW at SS.
+20.34 mW at SS, the same figures as R20.
 
-The top `rfe` gives SIGNOFF OPEN: 26 checks pass, among them hold in
-every mode and corner (+10.2 ps), port skew (33.9 ps, limit 47 ps), DRC,
-LVS, routing, grid, IR (VDD 1.396%, VSS 1.358% at 111.83 mW), power,
-levels, equivalence, gate simulation, coverage, mutants and crossings.
-Three stay open, each under its row in `signoff/pending`:
+The top `rfe` gives SIGNOFF OPEN: 26 checks pass and none fails. Among
+those that pass are hold in every mode and corner (+9.2 ps), port skew
+(36.7 ps, limit 47 ps), DRC, LVS, routing, grid, IR (VDD 1.369%, VSS
+1.253% at 111.24 mW), power, levels, equivalence, gate simulation,
+coverage, mutants and crossings. Three stay open, each under its row in
+`signoff/pending`:
 
-- setup -45.4 ps in the functional mode at SS (90 of 13,716 endpoints,
-  TNS -1,094 ps): res_ready into the result FIFO's skid registers, the
-  embedding ports' capture_valid into eb_valid and the query buffers,
-  the router's select registers into the lane registers of the
-  horizontal channel, and the posting ingress;
-- 77 pins over the 320 ps slew limit at SS (worst 484 ps), on single
-  nets of about 140 um from the strip to the horizontal channel and
-  over the partitions;
+- setup -26.9 ps in the functional mode at SS (44 of 13,716 endpoints,
+  TNS -464 ps), against -45.4 ps and 90 endpoints in R20: res_ready into
+  the result FIFO's skid registers through a hold buffer on their shared
+  path (26), embedding data registers from the lanes (10) and
+  result_write_beat from the merge (9);
+- 126 pins over the 320 ps slew limit at SS (worst 421 ps), 77 in R20,
+  on x1 cells and buffers sized on estimated wires, which the hold-only
+  ECO leaves as they are;
 - die area 70,303 um² against 67,400 um² (R15).
 
-Own checks on R20: the scan shift simulation passes all 10 chains of the
-partition and all 50 of the block, SLVT is 5.6%, IR at 1.25 times virus
-power sums to 2.523% VDD and 2.223% VSS over both levels (limit 3%), the
-hot-spot scan passes (worst windows 1.220% VDD and 1.121% VSS against
-2.4%), and the layout rules pass except the top's utilization (42.8%
-against 53%). Flat timing fails with the top's setup miss and with shift
-hold misses of up to 11 ps (scan_en into registers of u_shard2's sparse
-unit, 40 endpoints at FF), where R19's reached 39 ps with 53 endpoints
-at FF. `make handoff` wrote every view from R20's databases to `build/handoff/`; these
-are the views of release 1.0.
+Own checks on R22: the scan shift simulation passes all 10 chains of the
+partition and all 50 of the block, SLVT is 5.1%, IR at 1.25 times virus
+power sums to 2.489% VDD and 2.092% VSS over both levels (limit 3%), and
+the hot-spot scan passes (worst windows 1.208% VDD and 1.062% VSS
+against 2.4%). Flat timing fails only on the top's setup miss (-28 ps),
+and its hold now passes in both modes at both corners (shift +9 ps at SS,
++4 ps at FF). The layout rules fail on the top's utilization (42.8%
+against 53%) and on 5 of the 232 partition outputs, whose pin buffers
+the route stage removed. `make handoff` wrote every view from R22's
+databases to `build/handoff/`; these are the views of release 1.1.
 
-What changed in this pass, each with the run that measured it:
+What R22 measured for the first time, since R21 tried each in trials:
 
-- The top signs off from its ECO stage, which now repairs hold only on
-  the routed layout's extraction and routes only the nets that it
-  touched. On R19's routed top it took hold from -14.4 to +10.2 ps with
-  49 hold buffers and no router marker, and left setup and slew as they
-  were (trial E3); R20 repeated it.
-- Layers by resistance in the global router (trial X1) met setup on
-  global-route parasitics but read -68.2 ps after extraction, and was
-  taken out again. Leaving the input nets alone in repair (trial X2)
-  read -20.5 ps on global-route parasitics and was not taken.
-
-Main has changed since release 1.0, and those changes have been measured
-only in trials from R20's scan database (run R21, record in
-`runs/r21_transport_band.rst`), not yet by `make signoff`. The figures in
-the table below, in `runs/signoff.csv` and in `signoff/pending` are still
-R20's, so sign-off's `record` check fails on main until the next clean
-run renews them with `SIGNOFF_ARGS=--record`. The changes:
-
-- Feeders aligned above their loads in the route stage (ac1fb86).
 - The place stage moves every register that drives a partition input and
   that global placement left below the strip into a band at the strip's
-  south edge, buffers every partition output at its pin, and moves the APB
-  port buffers to their pins at the south edge.
+  south edge, buffers every partition output at its pin, and moves the
+  APB port buffers to their pins at the south edge.
 - Global-route estimates take layer RC fitted to sign-off's extraction
   (`make rc_fit`), and the route stage repairs setup with a 20 ps margin.
-- Hold repair leaves res_ready's stem without a hold buffer.
+- Hold repair leaves res_ready's port net and port buffer alone. It then
+  put its hold buffer one gate further on, where it costs the same.
 - The APB interface says how a transfer is found without `penable`, and
   both benches run chains of transfers with `psel` held high and check
   wait states.
 
-In the last trial (T6), which holds all of these and a fitted wire figure
-for placement as well, extraction after detailed routing read setup
--53.5 ps (37 endpoints, TNS -684 ps) with 423 slew violators, against
--32.3 ps (53 endpoints, TNS -481 ps) and 54 slew pins for the flow of
-ac1fb86 on R19's tree (trial X4). The lane registers and res_ready no
-longer fail. The embedding lanes' data registers of shard 3 and the query
-buffers' inputs still do, and the slew violators lie on long single wires
-whose drivers placement sized on the fitted wire figure, which was then
-taken out again. Main as it stands (T6 without that figure) has not been
-run as a whole.
+Main has changed since release 1.1. Commit 4c05872 holds every transport
+register of the strip within 40 um of the centre of its inputs. In trial
+T7 from R20's scan database, sign-off's layout and timing checks read
+setup -25.2 ps with 8 endpoints (TNS -37 ps) and 67 slew pins, but also
+shift hold -2.1 ps at FF on 80 posting port registers and five routing
+shorts of one net at u_shard1's west edge. It has not been through a
+clean `make signoff`, so the figures in the table, in `runs/signoff.csv`
+and in `signoff/pending` are R22's.
 
-Open, with their causes as far as traced (details in the R20 and R21
+Open, with their causes as far as traced (details in the R21 and R22
 records):
 
-- Setup and slew at the top, until the next clean run measures the band.
+- Setup and slew at the top. The ECO repairs hold only, so nothing sizes
+  the cells on the extracted wires.
+- The ECO's incremental route left 642 violations in the router's own
+  report in R22, at the strip's west end, which sign-off's routing check,
+  DRC and LVS did not find.
 - The M7 tracks above the south partitions' pin cluster are 91% used, and
   31 pins lie under M7 straps, which the partition's next build must fix
   by spreading its pins.
@@ -117,9 +98,6 @@ records):
   of repair (trial G3), and at the goal's strip height global placement
   diverged (trials G1 and G2), so the die area (70,303 um²) and the top's
   utilization (42.8%) stay as in R15.
-- Flat timing counts the port budgets from the mean of both levels'
-  registers, and scan_en reached registers of u_shard2's sparse unit up to
-  11 ps early in the shift mode in R20.
 
 RTL freeze was declared at commit f208bbf. The changes since then each name
 the report that called for them in their commit.
@@ -134,25 +112,25 @@ The table compares the requirements' targets with what has been measured.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock at SS, partition | 941.17 ps, met in func and shift at SS and FF | setup +12.3 ps, hold +2.1 ps, every mode and corner | R20 (5c1fea7), sign-off |
-| Core clock at SS, top | same | setup -45.4 ps func SS (90 endpoints, miss), hold +10.2 ps, every mode and corner; R19: -45.4 ps and -14.5 ps | R20 (5c1fea7, hold-only ECO), sign-off |
-| APB and scan clocks | 100 MHz each, asynchronous | met in both modes at both levels | R20, sign-off |
-| Port budgets and skew | posting 470 ps, embedding 425 ps, results 375 ps, APB 5 ns; port registers within 47 ps | partition 32.1 ps; top 33.9 ps | R20, sign-off clocks |
-| SLVT share | at most 32% of instances | 5.6% of the block (8,570 of 152,726 cells, four partitions) | R20, `make slvt_share` |
+| Core clock at SS, partition | 941.17 ps, met in func and shift at SS and FF | setup +12.3 ps, hold +2.1 ps, every mode and corner | R22 (67e244e), sign-off |
+| Core clock at SS, top | same | setup -26.9 ps func SS (44 endpoints, TNS -464 ps, miss), hold +9.2 ps, every mode and corner; R20: -45.4 ps and +10.2 ps | R22 (67e244e, hold-only ECO), sign-off |
+| APB and scan clocks | 100 MHz each, asynchronous | met in both modes at both levels | R22, sign-off |
+| Port budgets and skew | posting 470 ps, embedding 425 ps, results 375 ps, APB 5 ns; port registers within 47 ps | partition 32.1 ps; top 36.7 ps | R22, sign-off clocks |
+| SLVT share | at most 32% of instances | 5.1% of the block (7,790 of 152,014 cells, four partitions) | R22, `make slvt_share` |
 | Utilization at the start | 53% | partition 53.0%; top 42.8% (miss) | `make check_floorplan`, R15 |
 | Die area goals | partition 12,250 um², top 67,400 um² | partition 11,758 um²; top 70,303 um² (miss) | R11, R15 |
 | Channels | at most 12 um | 11.976 um | floorplan |
-| Layers | partition M1-M6, top M1-M7, M8/M9 power | both levels pass on their routed layouts | `make check_layout`, R20 |
-| Scan chains | at most 800 flops | partition 588 (10 chains, stitched again by clock leaf; shift simulation passes all 10 on the final netlist); top 681 (10 chains; shift simulation passes all 50 chains of the block on the final netlists) | R20, `make scan_sim` |
-| Keep-out | 30 x 30 um NE, no cells, no M1-M7 routing, no bump | no cell, wire or bump pad in it (21 VDD and 31 VSS bumps, 15 feed points each, every one on a strap of its rail) | R20, `make check_layout` |
+| Layers | partition M1-M6, top M1-M7, M8/M9 power | both levels pass on their routed layouts | `make check_layout`, R22 |
+| Scan chains | at most 800 flops | partition 588 (10 chains, stitched again by clock leaf; shift simulation passes all 10 on the final netlist); top 681 (10 chains; shift simulation passes all 50 chains of the block on the final netlists) | R22, `make scan_sim` |
+| Keep-out | 30 x 30 um NE, no cells, no M1-M7 routing, no bump | no cell, wire or bump pad in it (21 VDD and 31 VSS bumps, 15 feed points each, every one on a strap of its rail) | R22, `make check_layout` |
 | Dense phase | 131,072 cycles x lanes (16,384 at 8) | 16,382 cycles | bench test=workload |
 | Query interval | within 2% of the dense phase | 16,468 cycles (1.0051) | bench test=workload |
 | Posting latency | at most 9 cycles | 7 cycles | `tests/latency_tb.sv` |
 | MAC lanes | 8 to 16 (8 or 16 divide 128) | 8 | R01 |
-| Static IR at 1.25 x virus power | 3% per rail (0.8% partition, 1.6% top at virus power) | partition 0.622% VDD, 0.420% VSS at virus power; top 1.396% VDD, 1.358% VSS at virus power (111.83 mW); both levels at 1.25 times 2.523% VDD and 2.223% VSS, by linear scaling of the two sign-off reports | R20, sign-off ir, `make ir_scaled` |
-| Hot spots at virus power | 2.4% per 10 x 10 um window | VDD 1.220%, VSS 1.121% in the worst windows, at the strip's NW corner; the top drops 0.42 to 0.91 mV at the partition pins | R20, `make hotspot` |
+| Static IR at 1.25 x virus power | 3% per rail (0.8% partition, 1.6% top at virus power) | partition 0.622% VDD, 0.420% VSS at virus power; top 1.369% VDD, 1.253% VSS at virus power (111.24 mW); both levels at 1.25 times 2.489% VDD and 2.092% VSS, by linear scaling of the two sign-off reports | R22, sign-off ir, `make ir_scaled` |
+| Hot spots at virus power | 2.4% per 10 x 10 um window | VDD 1.208%, VSS 1.062% in the worst windows, at the strip's west end | R22, `make hotspot` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
-| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20, partition 27 of 30 and 18 of 20 | CI, R06, R20 sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20, partition 27 of 30 and 18 of 20 | CI, R06, R22 sign-off |
 
 ## Building
 
