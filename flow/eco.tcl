@@ -276,9 +276,22 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # The platform bars every fractional-drive cell, the hold buffers (HB)
     # among them. Each of those gives several plain buffers' delay in one
     # cell.
+    # Hold pads go behind a partition pin's own buffer, as in the route stage
     if {"hold" in $eco_repair} {
       unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+      set pin_nets {}
+      foreach net [[block] getNets] {
+        if {[string match pin_buffer_*_in [$net getName]]} {
+          lappend pin_nets [get_nets [$net getName]]
+        }
+      }
+      if {[llength $pin_nets]} {
+        set_dont_touch $pin_nets
+      }
       repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+      if {[llength $pin_nets]} {
+        unset_dont_touch $pin_nets
+      }
     }
   } message]} {
     puts "flow: eco: round $round: repair stopped ($message)"

@@ -265,6 +265,18 @@ proc hold_stem_nets {ports} {
   return $nets
 }
 
+# Nets from partition outputs to the buffers that the place stage put at
+# their pins
+proc partition_pin_nets {} {
+  set nets {}
+  foreach net [[block] getNets] {
+    if {[string match pin_buffer_*_in [$net getName]]} {
+      lappend nets [get_nets [$net getName]]
+    }
+  }
+  return $nets
+}
+
 # Repair on global-route parasitics is skipped where congestion leaves
 # them meaningless (route_repair 0), hold repair included. With
 # route_repair_router_idle, repair runs with the global router idle, and
@@ -295,6 +307,17 @@ if {[info exists route_repair_router_idle] && $route_repair_router_idle &&
     if {[info exists hold_stem_ports]} {
       set stem_nets [hold_stem_nets $hold_stem_ports]
       puts "flow: route: [llength $stem_nets] stem nets of $hold_stem_ports left without hold buffers"
+    }
+
+    # Hold pads go behind a partition pin's own buffer, not between the pin
+    # and the buffer, where five HB4 broke the layout rule partition_pins
+    # (run R22)
+    set pin_nets [partition_pin_nets]
+    if {[llength $pin_nets]} {
+      puts "flow: route: [llength $pin_nets] partition pin nets left without hold buffers"
+      set stem_nets [concat $stem_nets $pin_nets]
+    }
+    if {[llength $stem_nets]} {
       set_dont_touch $stem_nets
     }
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40

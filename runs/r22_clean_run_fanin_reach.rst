@@ -74,10 +74,14 @@ modes at both corners, +9 ps in the shift mode at SS and +4 ps at FF, so
 R20's shift hold misses on scan_en are gone on this layout. The layout
 rules fail on the top's utilization (42.8%), as since R15, and on
 partition_pins: 5 of the 232 partition outputs (``u_shard0/rs_score[17]``
-and ``u_shard1/rs_index[0]``, ``[1]``, ``[2]`` and ``[4]``) have no buffer
-of their own. Their pin buffers were still in place after the tree stage
-and gone after the route stage, where a hold buffer now stands at each of
-those pins. Which repair step removed them was not traced.
+and ``u_shard1/rs_index[0]``, ``[1]``, ``[2]`` and ``[4]``) drive no buffer
+of their own. The route stage's hold repair put an HB4 on each of those
+pins' nets, between the pin and its pin buffer (``hold26614`` ahead of
+``pin_buffer_u_shard1_rs_index_0``, which drives ``u_merge.head_index[10]``),
+so the pin's one load is a hold cell. Hold repair in the route and ECO
+stages now leaves the nets from partition outputs to their pin buffers
+alone, as it does res_ready's stem, so that the pads go behind the
+buffers.
 
 Clean run of 67e244e, the top's stages
 --------------------------------------
