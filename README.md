@@ -80,7 +80,9 @@ setup -25.2 ps with 8 endpoints (TNS -37 ps) and 67 slew pins, but also
 shift hold -2.1 ps at FF on 80 posting port registers and five routing
 shorts of one net at u_shard1's west edge. It has not been through a
 clean `make signoff`, so the figures in the table, in `runs/signoff.csv`
-and in `signoff/pending` are R22's.
+and in `signoff/pending` are R22's. Commit 8682a25 keeps hold repair in the
+route and ECO stages off the nets from partition outputs to their pin
+buffers, which R22's layout rule partition_pins found padded.
 
 Open, with their causes as far as traced (details in the R21 and R22
 records):
