@@ -56,8 +56,9 @@ against 2.4%). Flat timing fails only on the top's setup miss (-28 ps),
 and its hold now passes in both modes at both corners (shift +9 ps at SS,
 +4 ps at FF). The layout rules fail on the top's utilization (42.8%
 against 53%) and on 5 of the 232 partition outputs, where the route
-stage's hold repair put an HB4 between the pin and its own buffer. `make handoff` wrote every view from R22's
-databases to `build/handoff/`; these are the views of release 1.1.
+stage's hold repair put an HB4 between the pin and its own buffer.
+`make handoff` wrote every view from R22's databases to
+`build/handoff/`; these are the views of release 1.1.
 
 What R22 measured for the first time, since R21 tried each in trials:
 
