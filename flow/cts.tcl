@@ -837,7 +837,23 @@ repair_timing -setup -repair_tns 100
 # The platform bars every fractional-drive cell, the hold buffers (HB)
 # among them. Each of those gives several plain buffers' delay in one cell.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# Hold pads go behind a partition pin's own buffer, not between the pin and
+# the buffer (layout rule partition_pins; five pins of u_shard2 in trial T8
+# of run R22)
+set pin_nets {}
+foreach net [[block] getNets] {
+  if {[string match pin_buffer_*_in [$net getName]]} {
+    lappend pin_nets [get_nets [$net getName]]
+  }
+}
+if {[llength $pin_nets]} {
+  set_dont_touch $pin_nets
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+if {[llength $pin_nets]} {
+  unset_dont_touch $pin_nets
+}
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100

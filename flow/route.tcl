@@ -310,7 +310,7 @@ if {[info exists route_repair_router_idle] && $route_repair_router_idle &&
     }
 
     # Hold pads go behind a partition pin's own buffer, not between the pin
-    # and the buffer, where five HB4 broke the layout rule partition_pins
+    # and the buffer, where 50 HB4 broke the layout rule partition_pins
     # (run R22)
     set pin_nets [partition_pin_nets]
     if {[llength $pin_nets]} {

@@ -91,6 +91,7 @@ R22    67e244e     rfe_shard  sign-off    +12.3    0         +2.1     0         
 R22    67e244e     rfe        sign-off    -26.9    -464      +9.2     0         0        6,417     r22_clean_run_fanin_reach.rst (clean checkout, hold-only ECO, SIGNOFF OPEN, 126 slew pins; release 1.1)
 R22    4c05872     rfe        placement   -4.5     -16.6     not run  0         not run  n.r.      r22_clean_run_fanin_reach.rst (trial T7, strip registers within 40 um of their inputs)
 R22    4c05872     rfe        global rt.  -3.0     -14.2     +0.3     0         not run  n.r.      r22_clean_run_fanin_reach.rst (trial T7 after repair with a 20 ps margin)
+R22    8682a25     rfe        global rt.  +14.2    0         +0.6     0         1        n.r.      r22_clean_run_fanin_reach.rst (trial T8, T7's route stage with partition pin nets kept from hold repair, 8 pins padded by the tree stage; DRC column: router)
 R22    4c05872     rfe        sign-off    -25.2    -37       -2.1     0         not run  6,476     r22_clean_run_fanin_reach.rst (trial T7, layout, timing and goals only, 67 slew pins, 5 routing shorts of one net)
 =====  ==========  =========  ==========  =======  ========  =======  ========  =======  ========  ========================================
 

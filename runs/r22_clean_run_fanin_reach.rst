@@ -73,15 +73,25 @@ only on the top's setup miss (-28 ps, 45 endpoints). Hold passes in both
 modes at both corners, +9 ps in the shift mode at SS and +4 ps at FF, so
 R20's shift hold misses on scan_en are gone on this layout. The layout
 rules fail on the top's utilization (42.8%), as since R15, and on
-partition_pins: 5 of the 232 partition outputs (``u_shard0/rs_score[17]``
-and ``u_shard1/rs_index[0]``, ``[1]``, ``[2]`` and ``[4]``) drive no buffer
-of their own. The route stage's hold repair put an HB4 on each of those
-pins' nets, between the pin and its pin buffer (``hold26614`` ahead of
-``pin_buffer_u_shard1_rs_index_0``, which drives ``u_merge.head_index[10]``),
-so the pin's one load is a hold cell. Hold repair in the route and ECO
-stages now leaves the nets from partition outputs to their pin buffers
-alone, as it does res_ready's stem, so that the pads go behind the
-buffers.
+partition_pins: 50 of the 232 partition outputs drive no buffer of their
+own (the rule prints the first five, ``u_shard0/rs_score[17]`` and
+``u_shard1/rs_index[0]``, ``[1]``, ``[2]`` and ``[4]``). Hold repair put
+an HB4 on each of those pins' nets, between the pin and its pin buffer
+(``hold26614`` ahead of ``pin_buffer_u_shard1_rs_index_0``, which drives
+``u_merge.head_index[10]``), so the pin's one load is a hold cell.
+
+Hold repair in the route and ECO stages now leaves the nets from partition
+outputs to their pin buffers alone, as it does res_ready's stem (commit
+8682a25). Trial T8 ran T7's route stage again with that rule, on T7's tree
+database, and counted 8 padded pins on the routed database, all of them
+padded already by the tree stage's hold repair::
+
+  flow: route: 232 partition pin nets left without hold buffers
+  flow: 7_route.repaired: worst setup slack 14.2 ps, tns 0.0 ps, worst hold slack 0.6 ps
+  FAIL partition_pins  224 output buffers within 6 um, 664 transport registers in the strip, 4 shared by partitions
+
+The tree stage's hold repair now leaves those nets alone as well. That
+change has not been run.
 
 Clean run of 67e244e, the top's stages
 --------------------------------------

@@ -55,8 +55,8 @@ the hot-spot scan passes (worst windows 1.208% VDD and 1.062% VSS
 against 2.4%). Flat timing fails only on the top's setup miss (-28 ps),
 and its hold now passes in both modes at both corners (shift +9 ps at SS,
 +4 ps at FF). The layout rules fail on the top's utilization (42.8%
-against 53%) and on 5 of the 232 partition outputs, where the route
-stage's hold repair put an HB4 between the pin and its own buffer.
+against 53%) and on 50 of the 232 partition outputs, where hold repair
+put an HB4 between the pin and its own buffer.
 `make handoff` wrote every view from R22's databases to
 `build/handoff/`; these are the views of release 1.1.
 
@@ -81,9 +81,11 @@ setup -25.2 ps with 8 endpoints (TNS -37 ps) and 67 slew pins, but also
 shift hold -2.1 ps at FF on 80 posting port registers and five routing
 shorts of one net at u_shard1's west edge. It has not been through a
 clean `make signoff`, so the figures in the table, in `runs/signoff.csv`
-and in `signoff/pending` are R22's. Commit 8682a25 keeps hold repair in the
-route and ECO stages off the nets from partition outputs to their pin
-buffers, which R22's layout rule partition_pins found padded.
+and in `signoff/pending` are R22's. Hold repair in the tree, route and
+ECO stages now keeps off the nets from partition outputs to their pin
+buffers, which R22's layout rule partition_pins found padded at 50 pins.
+On T7's tree database the route stage's part of that left 8 (trial T8);
+the tree stage's part has not been run.
 
 Open, with their causes as far as traced (details in the R21 and R22
 records):
