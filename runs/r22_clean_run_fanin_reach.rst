@@ -47,8 +47,9 @@ FIFO's skid registers. Hold repair, now kept off the port's net and the
 port buffer's net, put its HB4 one gate further on, behind the NOR2 that
 every skid register's path shares, where it costs the same 119 ps::
 
-  R20  res_ready -> hold18107 HB4 (114.5 ps) -> input13454 -> ... -> skid_data      -45.4 ps class
-  R22  res_ready -> input22423 -> _58505_ NOR2 -> hold26677 HB4 (119.1 ps) -> _58506_ -> place20043 (fanout 100) -> skid_data[57]   -25.8 ps
+  R20  res_ready -> hold18107 HB4 (114.5 ps) -> input13454 -> ... -> skid_data    (45 of 90 endpoints)
+  R22  res_ready -> input22423 -> _58505_ NOR2 -> hold26677 HB4 (119.1 ps)
+                 -> _58506_ -> place20043 (fanout 100) -> skid_data[57]        -25.8 ps (26 of 44)
 
 Ten endpoints are embedding data registers, from the lanes' query_hold,
 count and the query loader's broadcast flag (worst ``eb_data[111]`` of
@@ -116,7 +117,7 @@ extraction, which read the same as sign-off's in R20::
 
 After extraction the worst endpoints were the embedding data registers of
 shard 1 from lane 0's query_hold (-27.1 ps at ``eb_data[111]``) and the
-result FIFO's skid registers from res_ready (-25.7 ps, ten endpoints).
+result FIFO's skid registers from res_ready (-25.7 ps).
 T6's lane 3 paths (-53.5 ps) no longer fail. Without the fitted wire figure
 at placement the slew violators fell from T6's 423 to 161.
 
@@ -126,8 +127,8 @@ those nets' wires and routed them again, and the first route ended with
 573 violations. Three cleanup rounds, each taking the nets named in the
 violations, did not lower the count (642 after each). 357 of the 642 lie
 at the strip's west end (x 0 to 20 um, y 320 to 360 um), where the lanes'
-ports and their capture registers stand. In R20 the same ECO added 49 cells and
-routed clean. The route stage's own database had no router violation, so
+ports and their capture registers stand. In R20 the same ECO added 49
+cells and routed clean. The route stage's own database had no router violation, so
 the markers come from the ECO's incremental route alone. Sign-off's
 routing check on the final layout reported none of them, and DRC and LVS
 passed, so they stand only in the router's own report
