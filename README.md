@@ -177,8 +177,9 @@ on one of 5e93f9c at `THREADS=4` beside top flow runs, and 16 and 18
 minutes on ones of 8fb5301 and c9dae18 at `THREADS=4` beside top flow
 runs, 19 and 20 minutes on ones of 5c1fea7 and 6a88560 at
 `THREADS=4` beside top flow runs, 18 and 15 minutes on ones of ee9dbe2 and
-4960f11 at `THREADS=4` beside a top flow run, and 14 minutes on one of
-80264f8 at `THREADS=4` beside a top flow run.
+4960f11 at `THREADS=4` beside a top flow run, and 14 and 15 minutes on
+ones of 80264f8 and 7e49de4 at `THREADS=4`, the first beside a top flow
+run.
 
 ## Tools
 
