@@ -85,7 +85,9 @@
       "+test=malformed",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=apb_reset_acknowledge",
+      "+test=core_reset_read"
     ]
   },
   "macros": [

@@ -78,20 +78,31 @@ module rfe_apb
   } state_t;
 
   state_t state;
+  logic   take_request;
+
+  assign take_request = (state == IDLE) & psel & ~local_access & core_ready_sync;
+
+  // The request fields have no reset. The core can still see a request for
+  // two clk edges after an APB reset has started, and must then take the
+  // fields of that request, not cleared ones.
+  always_ff @(posedge clk) begin
+    if (take_request && !reset) begin
+      request_register <= word_index[2:0];
+      request_write    <= pwrite;
+      request_data     <= pwdata[15:0];
+      request_strobe   <= pstrb[1:0];
+    end
+  end
 
   // An access starts in its setup phase, or in an access phase that was not
   // seen starting (the APB side came out of reset in the middle of it).
   always_ff @(posedge clk) begin
     if (reset) begin
-      state            <= IDLE;
-      request          <= 1'b0;
-      request_register <= 3'd0;
-      request_write    <= 1'b0;
-      request_data     <= 16'd0;
-      request_strobe   <= 2'd0;
-      prdata           <= 32'd0;
-      pready           <= 1'b0;
-      pslverr          <= 1'b0;
+      state   <= IDLE;
+      request <= 1'b0;
+      prdata  <= 32'd0;
+      pready  <= 1'b0;
+      pslverr <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -107,11 +118,7 @@ module rfe_apb
               pslverr <= 1'b1;
               prdata  <= 32'd0;
             end else begin
-              state            <= WAIT_IDLE;
-              request_register <= word_index[2:0];
-              request_write    <= pwrite;
-              request_data     <= pwdata[15:0];
-              request_strobe   <= pstrb[1:0];
+              state <= WAIT_IDLE;
             end
           end
         end

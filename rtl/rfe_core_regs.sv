@@ -102,7 +102,6 @@ module rfe_core_regs (
     if (reset) begin
       seen_low    <= 1'b0;
       acknowledge <= 1'b0;
-      read_data   <= 32'd0;
     end else begin
       if (!request_sync) begin
         seen_low <= 1'b1;
@@ -113,16 +112,21 @@ module rfe_core_regs (
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
 
-      if (serve) begin
-        case (request_register)
-          3'd1:    read_data <= {12'd0, in_flight, 7'd0, fifo_level};
-          3'd2:    read_data <= {16'd0, error};
-          3'd3:    read_data <= query_count;
-          3'd4:    read_data <= drop_count;
-          default: read_data <= 32'd0;
-        endcase
-      end
+  // The read data has no reset. The APB side can still see the acknowledge
+  // of a served read for two pclk edges after a core reset has started, and
+  // must then take the served value, not a cleared one.
+  always_ff @(posedge clk) begin
+    if (serve) begin
+      case (request_register)
+        3'd1:    read_data <= {12'd0, in_flight, 7'd0, fifo_level};
+        3'd2:    read_data <= {16'd0, error};
+        3'd3:    read_data <= query_count;
+        3'd4:    read_data <= drop_count;
+        default: read_data <= 32'd0;
+      endcase
     end
   end
 

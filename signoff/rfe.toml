@@ -78,11 +78,6 @@ module = "rfe_core_regs"
 text   = ["default: read_data <= 32'd0;"]
 reason = "the APB side forwards only registers 1 to 4 and answers ID and unmapped addresses itself"
 
-[[coverage.exclude]]
-module = "rfe_apb"
-text   = ["end else if (!acknowledge_sync) begin"]
-reason = "at the specified clocks the acknowledge falls within 4 clk cycles of the request, before the APB side looks again after a response or a presetn of the minimum length"
-
 # ==========================================================================
 # crossings
 # ==========================================================================
@@ -123,13 +118,13 @@ reason = "the acknowledge and the core ready flag are levels from core registers
 scheme = "qualified"
 from   = ["register_index", "register_write", "register_data", "register_strobe"]
 to     = ["register_read_data", "u_core_regs.error"]
-reason = "the APB side loads these a cycle before it raises the request and holds them until the acknowledge returns, and the core uses them only in the cycle that serves the synchronized request"
+reason = "the APB side loads these at least a cycle before it raises the request and changes them only when it takes the next access, not in an APB reset, and the core uses them only in the cycle that serves the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["register_read_data"]
 to     = ["prdata"]
-reason = "the core loads the read data with the acknowledge and holds it until the next request, and the APB side takes it only on the synchronized acknowledge"
+reason = "the core loads the read data with the acknowledge and holds it, also through a core reset, until it serves the next request, and the APB side takes it only on the synchronized acknowledge"
 
 # unused APB inputs
 [[allow]]

@@ -43,6 +43,11 @@ module rfe_tb;
   int   seed;
   string test_name;
 
+  // Clearing clk_run stops clk low after the pulse in progress. Setting it
+  // again restarts clk with a full low phase before its first rising edge.
+  bit clk_run = 1'b1;
+  int clk_period_ps;
+
   initial begin
     int high_ps;
     int low_ps;
@@ -52,11 +57,17 @@ module rfe_tb;
     end
     high_ps = int'(period_ns * 500.0);
     low_ps = int'(period_ns * 1000.0) - high_ps;
+    clk_period_ps = low_ps + high_ps;
     forever begin
+      if (!clk_run) begin
+        wait (clk_run);
+      end
       #(low_ps * 1ps);
-      clk = 1'b1;
-      #(high_ps * 1ps);
-      clk = 1'b0;
+      if (clk_run) begin
+        clk = 1'b1;
+        #(high_ps * 1ps);
+        clk = 1'b0;
+      end
     end
   end
 
@@ -2162,6 +2173,235 @@ module rfe_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // APB reset while the core holds its acknowledge, clk stopped
+  // ------------------------------------------------------------------------
+
+  localparam int CORE_READ_WAITS = 4;
+  // first core register access after the APB reset, with clk restarted
+  // 1 ns into its setup cycle
+  localparam int ACK_DROP_WAITS  = 5;
+
+  // no pready from the fall of presetn until the next access starts,
+  // sampled at the falling edge clear of the updates at the rising edge
+  bit pready_quiet;
+
+  always @(negedge pclk) begin
+    if (pready_quiet && pready !== 1'b0) begin
+      fail("pready for an access dropped by the APB reset");
+    end
+  end
+
+  task automatic clk_stop();
+    clk_run = 1'b0;
+    if (clk) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic clk_start();
+    clk_run = 1'b1;
+  endtask
+
+  task automatic run_apb_reset_acknowledge();
+    longint edges;
+    start_normal();
+    read_id();
+    set_limit(1);
+
+    // one query, so that QUERY_COUNT reads 1
+    res_ready_mode = READY_HIGH;
+    sb.random_query(2, 8);
+    wait_results();
+    check_idle_registers();
+
+    // A QUERY_COUNT read is dropped with the core's acknowledge up. Its
+    // request rises at the start of the second wait state and the core
+    // acknowledges within three clk cycles. presetn falls 5 ns into that
+    // wait state and acts at the third rising edge of pclk, at the latest
+    // with the synchronized acknowledge, so the access sees no pready. clk
+    // stops as presetn falls, before the core side can see the request
+    // fall, so the core holds its acknowledge.
+    pready_quiet = 1'b0;
+    fork
+      begin
+        @(posedge pclk);
+        apb_transfer(1'b0, REG_QUERY_COUNT, 32'd0, 4'd0);
+      end
+      begin
+        @(posedge pclk);
+        #25ns;
+        presetn = 1'b0;
+        pready_quiet = 1'b1;
+        fork
+          clk_stop();
+          #(APB_RESET_MIN);
+        join
+        presetn = 1'b1;
+      end
+    join
+    if (!apb_dropped) begin
+      fail("QUERY_COUNT read completed through the APB reset");
+    end
+
+    // An ID read with clk stopped, once the APB side has left its reset two
+    // rising edges after presetn rose. An access in the first of those
+    // cycles meets the reset and takes a wait state more.
+    edges = cycle;
+    repeat (2) @(posedge pclk);
+    pready_quiet = 1'b0;
+    apb_transfer(1'b0, REG_ID, 32'd0, 4'd0);
+    if (apb_dropped || apb_error || apb_data[31:8] !== 24'h5246_01 || apb_data[7:0] !== 8'(mac_lanes)) begin
+      fail($sformatf("ID read with clk stopped: pslverr %b data %h", apb_error, apb_data));
+    end
+    if (apb_waits != 0) begin
+      fail($sformatf("ID read with clk stopped took %0d wait states", apb_waits));
+    end
+    if (cycle != edges) begin
+      bench_bug("clk ran while stopped");
+    end
+
+    // clk runs again in the setup cycle of the first core register access
+    @(posedge pclk);
+    fork
+      apb_transfer(1'b0, REG_QUERY_COUNT, 32'd0, 4'd0);
+      begin
+        #1ns;
+        clk_start();
+      end
+    join
+    $display("FIGURE apb_reset_acknowledge_wait_states %0d", apb_waits);
+    if (apb_dropped || apb_error || apb_data !== 32'(sb.query_number)) begin
+      fail($sformatf("first QUERY_COUNT read after the APB reset: pslverr %b data %h, expected %h",
+                     apb_error, apb_data, 32'(sb.query_number)));
+    end
+    if (apb_waits <= CORE_READ_WAITS) begin
+      fail($sformatf("first QUERY_COUNT read after the APB reset took %0d wait states, no more than a normal read",
+                     apb_waits));
+    end
+    if (apb_waits != ACK_DROP_WAITS) begin
+      fail($sformatf("first QUERY_COUNT read after the APB reset took %0d wait states, expected %0d",
+                     apb_waits, ACK_DROP_WAITS));
+    end
+
+    // the next read is an ordinary one
+    expect_register(REG_QUERY_COUNT, 32'(sb.query_number), 32'hFFFF_FFFF, "QUERY_COUNT after the APB reset");
+    if (apb_waits != CORE_READ_WAITS) begin
+      fail($sformatf("second QUERY_COUNT read after the APB reset took %0d wait states", apb_waits));
+    end
+    read_id();
+    check_idle_registers();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // core reset across a DROP_COUNT read
+  // ------------------------------------------------------------------------
+
+  localparam int CORE_RESET_CYCLES = 43;
+
+  // a frame with a list past doc ID 4,095 on every stream, then idle
+  // until DROP_COUNT has counted every posting
+  task automatic make_drops();
+    int deltas [$];
+    int impacts [$];
+    longint limit;
+    bit busy;
+    sb.reset_knobs();
+    sb.make_frame();
+    for (int s = 0; s < STREAMS; s++) begin
+      deltas.delete();
+      impacts.delete();
+      for (int i = sb.random_range(3, 7); i > 0; i--) begin
+        deltas.push_back(sb.random_range(1, 30));
+        impacts.push_back(sb.random_range(0, 255));
+      end
+      sb.add_list(s, sb.random_range(0, TERMS - 1), DOCS - 1, deltas, impacts);
+      sb.add_end(s);
+    end
+    sb.finish_query();
+    limit = cycle + 2000;
+    busy = 1'b1;
+    while (busy) begin
+      @(posedge clk);
+      busy = 1'b0;
+      for (int s = 0; s < STREAMS; s++) begin
+        if (sb.post_queue[s].size() != 0 || sb.emb_queue[s].size() != 0 || post_shown[s] || emb_shown[s]) begin
+          busy = 1'b1;
+        end
+      end
+      if (cycle > limit) begin
+        fail("frame and postings past doc ID 4,095 not taken");
+      end
+    end
+    wait_cycles(40);
+  endtask
+
+  task automatic run_core_reset_read();
+    realtime offset;
+    logic [31:0] held;
+    int errors;
+    int served;
+    int others;
+    start_normal();
+    read_id();
+    cycle_limit = cycle + 200000;
+    errors = 0;
+    served = 0;
+    others = 0;
+    for (int step = 0; step <= 40; step++) begin
+      offset = step * 1.5ns;
+      expect_register(REG_DROP_COUNT, 32'd0, 32'hFFFF_FFFF, "DROP_COUNT after the core reset");
+      make_drops();
+      held = 32'(sb.expected_drops);
+      if (held == 32'd0) begin
+        bench_bug("no posting past doc ID 4,095");
+      end
+      expect_register(REG_DROP_COUNT, held, 32'hFFFF_FFFF, "DROP_COUNT before the read");
+
+      // rst_n falls offset after the setup cycle begins and stays low for
+      // the minimum length; the APB side bounds the wait states
+      @(posedge pclk);
+      fork
+        apb_transfer(1'b0, REG_DROP_COUNT, 32'd0, 4'd0);
+        begin
+          #(offset);
+          core_reset_begin();
+          #(CORE_RESET_CYCLES * clk_period_ps * 1ps);
+          core_reset_end();
+        end
+      join
+      if (apb_dropped) begin
+        fail(($sformatf("core reset at %0.1f ns dropped the DROP_COUNT read", offset / 1.0ns)));
+      end
+      $display("core reset at %4.1f ns: DROP_COUNT read gives pslverr %b data %h in %0d wait states, held %h",
+               offset / 1.0ns, apb_error, apb_data, apb_waits, held);
+      if (apb_error && apb_data === 32'd0) begin
+        errors++;
+      end else if (!apb_error && apb_data === held) begin
+        served++;
+      end else begin
+        others++;
+        $display("core reset at %0.1f ns: DROP_COUNT read answers neither pslverr with 0 nor the held count",
+                 offset / 1.0ns);
+      end
+      wait_core_ready();
+    end
+    expect_register(REG_DROP_COUNT, 32'd0, 32'hFFFF_FFFF, "DROP_COUNT after the last core reset");
+    $display("FIGURE core_reset_read_error %0d", errors);
+    $display("FIGURE core_reset_read_served %0d", served);
+    if (others != 0) begin
+      fail($sformatf("%0d DROP_COUNT reads across a core reset gave neither pslverr with 0 nor the held count",
+                     others));
+    end
+
+    // a query after the sweep
+    set_limit(1);
+    res_ready_mode = READY_HIGH;
+    sb.random_query(2, 8);
+    wait_results();
+    check_idle_registers();
+  endtask
+
+  // ------------------------------------------------------------------------
   // Selection
   // ------------------------------------------------------------------------
 
@@ -2179,6 +2419,8 @@ module rfe_tb;
       "core_reset":   run_core_reset();
       "apb_reset":    run_apb_reset();
       "reset_min":    run_reset_min();
+      "apb_reset_acknowledge": run_apb_reset_acknowledge();
+      "core_reset_read":       run_core_reset_read();
       default:        fail({"unknown test ", test_name});
     endcase
   endtask

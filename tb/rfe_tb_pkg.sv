@@ -427,6 +427,22 @@ package rfe_tb_pkg;
       emb_flip_index.delete();
     endfunction
 
+    // The frame of a query without its candidate beats. Its postings are
+    // decoded and counted as usual, but the query never ends and gives no
+    // result, so a core reset must follow before any other query.
+    function void make_frame();
+      int kept [STREAMS];
+      for (int s = 0; s < STREAMS; s++) begin
+        kept[s] = emb_queue[s].size() + FRAME_BEATS;
+      end
+      make_query();
+      for (int s = 0; s < STREAMS; s++) begin
+        while (emb_queue[s].size() > kept[s]) begin
+          void'(emb_queue[s].pop_back());
+        end
+      end
+    endfunction
+
     function void post_push(int s, logic [63:0] data, logic last, int not_before = 0);
       if (not_before < post_hold_until) begin
         not_before = post_hold_until;
