@@ -169,8 +169,8 @@ Port          SDC clock    Frequency   Requirement
 ============  ===========  ==========  ===========================================================
 ``clk``       core_clk     1.0625 GHz  core clock. It must run during a core reset and during any
                                        APB access to a core register.
-``pclk``      apb_clk      100 MHz     APB clock, asynchronous to ``clk``. It must run during an
-                                       APB reset.
+``pclk``      apb_clk      100 MHz     APB clock, asynchronous to ``clk``. It runs at 10 ns, and
+                                       must run during either reset.
 ``scan_clk``  scan_clk     100 MHz     scan shift clock, used only in the shift mode. It may be
                                        stopped in the functional mode.
 ============  ===========  ==========  ===========================================================
@@ -211,8 +211,9 @@ how the ports behave during and after a reset are given in Banister-RFE
 interface, section Resets. Both synchronizers act on their clock, so a
 reset takes effect only while its clock runs.
 
-The shift mode leaves the registers and the SRAMs in an arbitrary state. A
-core reset must be applied after the shift mode and before any traffic.
+The shift mode leaves the registers and the SRAMs in an arbitrary state.
+Both resets must be applied after the shift mode, before any traffic or APB
+access.
 
 Senders and receivers
 =====================

@@ -139,7 +139,8 @@ last beat are ignored.
 
 ``post{s}_last`` is 1 on the last beat of every list (on the header itself
 when ``N`` is 0), on every end-of-query header and on a reserved header,
-and 0 elsewhere.
+and 0 elsewhere. An end-of-query header is one beat, and its fields other
+than the kind are ignored.
 
 Delta decode gives doc IDs ``d(0) = base + delta(0)`` and
 ``d(i) = d(i-1) + delta(i)``, without wrap. A posting with impact 0 is not
@@ -201,7 +202,8 @@ to the partitions. Until then ``emb{s}_ready`` is 0 for the frame beats.
 The buffer takes one 256-bit word a cycle, so a frame takes at least 64
 cycles and each stream is ready about every other cycle during it. Once
 the frame is complete, words 0 to 4 are sent to each partition ahead of its
-candidates, which costs about 18 cycles more.
+candidates, which costs about 18 cycles more. The four embedding streams
+need not be in step.
 
 The dense phase takes 131,072/``MAC_LANES`` cycles when the streams do not
 stall: one candidate beat per cycle at 16 lanes and one every two cycles at
@@ -234,7 +236,8 @@ conflicts.
   the block, when the four postings that a beat carries, and those of the
   four streams in one cycle, fall in different banks. A bank is given by
   ``d[1:0]`` (partition) and ``d[3:2]``.
-* The query interval is the dense phase plus the frame, the query beats and
+* The query interval, measured from the first frame beat of a query to
+  that of the next, is the dense phase plus the frame, the query beats and
   the pipeline. It is within 2% of 131,072/``MAC_LANES`` when every
   posting of query ``n+1`` trails the sweep of query ``n``.
 * The sweep of query ``n`` and the postings of query ``n+1`` share the bank
@@ -271,8 +274,9 @@ Sweep of query ``n`` against postings of ``n+1``   The posting waits until the s
                                                    The sweep sees only query ``n``, and the posting starts from 0.
 Sweep of query ``n`` against dense scores of       The score waits until the sweep has read its store word, and
 ``n+1``                                            ``emb{s}_ready`` falls while it waits.
-Term weight reads of four streams on one buffer    One read a cycle, in an order that is free. Results do not
-                                                   depend on it.
+Term weight reads of four streams on one buffer    One read a cycle, in an order that is free, and a stream
+                                                   waits a cycle for each read ahead of its own. Results do
+                                                   not depend on the order.
 Result FIFO read and write on one port             The read for the output stage goes first, and the merge waits.
                                                    Results and their order are unaffected.
 APB clear of an ERROR bit against its setting in   The bit stays set. A clear affects only bits set before it.
@@ -312,14 +316,15 @@ acknowledge through two-register synchronizers each way.
 Offset   Name         Access  Fields
 =======  ===========  ======  ================================================================
 0x000    ID           RO      [31:16] 0x5246, [15:8] revision 0x01, [7:0] ``MAC_LANES``
-0x004    STATUS       RO      [8:0] result FIFO level in beats, [19:16] queries in flight
+0x004    STATUS       RO      [8:0] beats written by the merge and not yet taken at ``res_data``,
+                              256 with 16 queries held, [19:16] queries in flight
 0x008    ERROR        RW1C    [3:0] POST_LAST, [7:4] POST_DOCID, [11:8] POST_KIND, [15:12] EMB_LAST
 0x00C    QUERY_COUNT  RO      queries whose results have entered the result FIFO, wrapping
 0x010    DROP_COUNT   RO      postings dropped for a doc ID past 4,095, wrapping
 =======  ===========  ======  ================================================================
 
-A query is in flight from the first beat of its frame until its results have
-entered the result FIFO. ERROR bits are cleared by writing 1, per byte lane
+Bits outside the listed fields read 0. A query is in flight from the first
+beat of its frame until its results have entered the result FIFO. ERROR bits are cleared by writing 1, per byte lane
 as ``pstrb`` enables it. No register has a writable bit above bit 15, and
 ``pwdata[31:16]`` and ``pstrb[3:2]`` are therefore not used.
 
@@ -340,7 +345,9 @@ phase of the next transfer, also when ``psel`` stays 1 between the two.
 ``penable`` therefore carries nothing that the APB side needs.
 
 ``pready`` is 1 in one cycle of each transfer, the last of its access
-phase, and ``prdata`` and ``pslverr`` are valid in that cycle. The wait
+phase, and ``prdata`` and ``pslverr`` are valid in that cycle. ``pready`` is
+0 in every other cycle, except for the late ``pready`` of an access whose
+``psel`` fell early. The wait
 states (cycles of the access phase with ``pready`` = 0) are given in the
 next table. The counts hold at the clock periods of section 2 for any phase
 between ``clk`` and ``pclk``, back to back as well as after an idle cycle.
@@ -364,14 +371,16 @@ wait state more and is otherwise correct. Changes of ``paddr``, ``pwrite``,
 starts, which repeats a write. Dropping ``psel`` before ``pready`` does not
 end an access. Its ``pready`` then comes later and completes whatever
 transfer is in its access phase at that time with the old response, and that
-transfer is lost. Only an APB reset ends an access early.
+transfer is lost. A late ``pready`` that falls in the setup cycle of the
+next transfer ends nothing, and that transfer completes with one wait state
+more. Only an APB reset ends an access early.
 
 Resets
 ======
 
 Each reset passes a two-register synchronizer in its own domain and is held
 inactive in the shift mode. The minimum lengths below assume that ``clk``
-and ``pclk`` run.
+runs and that ``pclk`` runs at 10 ns.
 
 ===========  ===========================  ========================================================
 Reset        Minimum length               Reason
@@ -390,11 +399,17 @@ partitions' state, the result FIFO and its results, the query number, the
 core's ERROR bits, QUERY_COUNT and DROP_COUNT. The block holds its internal
 core reset for 16 cycles after the synchronized ``rst_n`` rises, which
 covers the reset pipeline to the partitions and their credit returns.
+No stream transfer takes place from the fourth ``clk`` edge after ``rst_n``
+falls, and an input beat taken before then is discarded by the reset.
 While the internal reset is asserted, ``post{s}_ready``, ``emb{s}_ready``
 and ``res_valid`` are 0, and an APB access to a core register completes with
-``pslverr`` = 1 and ``prdata`` = 0, without effect. ID reads normally. The
-first transfer on any stream can take place in the first cycle after the
-internal reset ends. The first frame after a core reset is query 0.
+``pslverr`` = 1 and ``prdata`` = 0, without effect. A read that the core
+served before its internal reset completes with the served value. ID reads
+normally. The first transfer on any stream can take place in the first
+cycle after the internal reset ends. An access to a core register whose
+setup cycle starts within two ``pclk`` cycles after the internal reset ends
+can still complete with ``pslverr`` = 1. The first frame after a core reset
+is query 0.
 
 APB reset
 ---------
@@ -402,10 +417,12 @@ APB reset
 An APB reset clears the APB side only: an access in progress is dropped, and
 ``pready``, ``pslverr`` and ``prdata`` are 0 while it lasts. A write to a core
 register that was in progress when ``presetn`` fell may or may not take
-effect. The streams and the core registers are not affected. After the
-reset, the first access waits until the core side has dropped the
-acknowledge of any dropped access, which takes at most 4 ``clk`` cycles
-after the reset reaches it.
+effect. The streams and the core registers are not affected. The APB side
+leaves its reset at the second ``pclk`` edge after ``presetn`` rises, and an
+access whose setup cycle starts before then takes one wait state more. The
+first access to a core register waits, also when ID reads or refused
+accesses come before it, until the core side has dropped the acknowledge of
+the dropped access, at most 4 ``clk`` cycles after ``clk`` runs.
 
 Partition interface
 ===================
