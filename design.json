@@ -85,9 +85,7 @@
       "+test=malformed",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=apb_reset_acknowledge",
-      "+test=core_reset_read"
+      "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "macros": [

@@ -2204,6 +2204,8 @@ module rfe_tb;
 
   task automatic run_apb_reset_acknowledge();
     longint edges;
+    // runs after another test in the same run
+    core_reset_begin();
     start_normal();
     read_id();
     set_limit(1);
@@ -2341,6 +2343,8 @@ module rfe_tb;
     int errors;
     int served;
     int others;
+    // runs after another test in the same run
+    core_reset_begin();
     start_normal();
     read_id();
     cycle_limit = cycle + 200000;
@@ -2416,11 +2420,15 @@ module rfe_tb;
       "guard":        run_guard();
       "boundary":     run_boundary();
       "malformed":    run_malformed();
-      "core_reset":   run_core_reset();
-      "apb_reset":    run_apb_reset();
+      "core_reset": begin
+        run_core_reset();
+        run_core_reset_read();
+      end
+      "apb_reset": begin
+        run_apb_reset();
+        run_apb_reset_acknowledge();
+      end
       "reset_min":    run_reset_min();
-      "apb_reset_acknowledge": run_apb_reset_acknowledge();
-      "core_reset_read":       run_core_reset_read();
       default:        fail({"unknown test ", test_name});
     endcase
   endtask
