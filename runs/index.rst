@@ -108,6 +108,9 @@ R24    2afd566     rfe        global rt.  -18.9    -46       -10.1    0         
 R24    2afd566     rfe        ECO         -8.5     -21       -13.6    0         156      n.r.      r24_crossing_drive.rst (clean checkout, first extraction, 22 slew violators; ECO route stuck at 156 violations, not signed off, sizing taken out)
 R24    n/a         rfe        ECO         +1.2     0         +10.1    0         151      n.r.      r24_crossing_drive.rst (trial T13, R24's ECO with Vt swaps kept in place, after repair; DRC column: router, first route)
 R24    n/a         rfe        ECO         +1.1     0         +10.1    0         62       n.r.      r24_crossing_drive.rst (trial T14, cells on nets of over 20 pins kept from sizing, after repair; DRC column: router at 30% of the first route, still routing)
+R25    fae3cb1     rfe_shard  sign-off    +12.3    0         +2.1     0         0        6,857     r25_register_crossing_reset.rst (partition stages built from 92b7118, equal inputs; SIGNOFF PASS)
+R25    fae3cb1     rfe        ECO         +1.9     0         +10.1    0         298      n.r.      r25_register_crossing_reset.rst (read data and request fields held through resets; DRC column: router)
+R25    fae3cb1     rfe        sign-off    +1.9     0         +10.3    0         0        6,488     r25_register_crossing_reset.rst (SIGNOFF OPEN: 88 slew pins and die area; flat timing -64.7 ps)
 =====  ==========  =========  ==========  =======  ========  =======  ========  =======  ========  ========================================
 
 Verification runs that decided something are recorded beside these:

@@ -1,25 +1,31 @@
 name,figure,value
+rfe,bench_apb_reset_acknowledge_wait_states,5
+rfe,bench_core_reset_read_error,19
+rfe,bench_core_reset_read_served,22
 rfe,bench_cycles,34520
 rfe,bench_dense_cycles,16382
 rfe,bench_mac_lanes,8
 rfe,bench_query_interval_cycles,16468
 rfe,bench_virus_end_ns,16659
 rfe,bench_virus_start_ns,15750.9
-rfe,cell_area_um2,6507.14
+rfe,cell_area_um2,6487.87
 rfe,core_area_um2,67888.3
 rfe,dense_phase_cycles,131056
 rfe,die_area_um2,70302.5
 rfe,excepted_endpoints,170
 rfe,exceptions,13
-rfe,hold_slack_ns,0.009549
+rfe,hold_slack_ns,0.010265
 rfe,max_delays_ns,0.94117
 rfe,period_ns,0.94117
-rfe,power_mw,112.362
+rfe,power_mw,111.837
 rfe,query_interval_ratio,1.00513
-rfe,setup_slack_ns,0.00354
-rfe,synth_cells,38651
+rfe,setup_slack_ns,0.001946
+rfe,synth_cells,38669
 rfe,timed_endpoints,33943
-rfe,wire_length_um,543102
+rfe,wire_length_um,520306
+rfe_shard,bench_apb_reset_acknowledge_wait_states,5
+rfe_shard,bench_core_reset_read_error,19
+rfe_shard,bench_core_reset_read_served,22
 rfe_shard,bench_cycles,34520
 rfe_shard,bench_dense_cycles,16382
 rfe_shard,bench_mac_lanes,8

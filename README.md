@@ -14,76 +14,57 @@ partitions (`rfe_shard`) of 1,024 candidates each and a top level (`rfe`)
 with the stream ingress, posting router, query buffers, merge, result FIFO
 and APB registers. It holds 23 SRAM macros.
 
-![Top rfe after routing, run R23 (commit e7b2e4f)](runs/img/rfe_final.png)
+![Top rfe after routing, run R25 (commit fae3cb1)](runs/img/rfe_final.png)
 
 The design is specified in `doc/` (start with `doc/index.rst`). The
 interface document is the contract for the ports, formats and registers.
 
 ## Status
 
-The block is **not signed off**. The last full run is R23 (record in
-`runs/r23_clean_run_port_reference.rst`): one uninterrupted
-`make signoff SIGNOFF_ARGS=--record` of commit e7b2e4f from a clean
-checkout with an empty build folder. Main builds that layout, and the
-figures in the table below, in `runs/signoff.csv` and in
-`signoff/pending` are R23's. Run R24, a clean run of 2afd566 with the
-crossing drivers sized, stopped short of sign-off in the ECO's route, and
-the sizing was taken out again (see Open below). The hand-off stays
-release 1.1 (commit 67e244e, run R22, record in
-`runs/r22_clean_run_fanin_reach.rst`), since
-R23 fails flat timing by more than R22 did. Release 1.0 (5c1fea7, run
-R20) is the one before.
+The block is **not signed off**. The last full run is R25 (record in
+`runs/r25_register_crossing_reset.rst`): `make signoff
+SIGNOFF_ARGS=--record` of commit fae3cb1, whose top holds the register
+crossing that keeps the core's read data and the APB side's request fields
+through the other side's reset. Its partition stages were built in the
+same checkout from 92b7118, whose partition inputs are equal, and were not
+rebuilt. The figures in the table below, in `runs/signoff.csv` and in
+`signoff/pending` are R25's. The hand-off views are still release 1.1
+(commit 67e244e, run R22, record in `runs/r22_clean_run_fanin_reach.rst`),
+whose RTL clears the read data in the core reset; `make handoff` has not
+been run on R25.
 
 The partition `rfe_shard` gives SIGNOFF PASS, 28 checks with the locked
 limits compared: setup +12.3 ps, hold +2.1 ps, port skew 32.1 ps and
-20.34 mW at SS, the same figures as R20 and R22.
+20.34 mW at SS, the same figures as R20 to R24.
 
-At the top `rfe` every timing check of sign-off passes in R23: setup
-+3.5 ps and hold +9.5 ps over both modes and all three corners, port skew
-40.2 ps (limit 47 ps). DRC, LVS, routing, grid, IR (VDD 1.408%, VSS 1.277%
-at 112.36 mW), power, levels, equivalence, gate simulation, coverage,
-mutants and crossings pass too. The run ended SIGNOFF FAIL only because
-the pending row of the earlier setup miss matched nothing any more; the
-row is removed, and the slack check then passes all 36 items on R23's
-layout. Two items stay open, each under its row in `signoff/pending`:
+At the top `rfe` sign-off ends SIGNOFF OPEN with 27 checks passed. Every
+timing check passes: setup +1.9 ps and hold +10.3 ps over both modes and
+all three corners, port skew 33.9 ps (limit 47 ps). DRC, LVS, routing,
+grid, IR (VDD 1.340%, VSS 1.210% at 111.84 mW), power, levels,
+equivalence, gate simulation, coverage, mutants and crossings pass too.
+Two items stay open, each under its row in `signoff/pending`:
 
-- 82 pins over the 320 ps slew limit at SS (29 at TT, 36 at FF, worst
-  444 ps), mostly inverters beside the strip's transport registers that
-  drive 150 to 240 um of wire over a north partition to a south one;
+- slew: 88 pins over the 320 ps limit at SS (48 at TT, 58 at FF, worst
+  401 ps), mostly inverters beside the strip's transport registers that
+  drive 150 to 240 um of wire over a north partition to a south one. The
+  row covers only the slew items, so capacitance and port buffers are
+  judged, and pass;
 - die area 70,303 um² against 67,400 um² (R15).
 
-Own checks on R23: the scan shift simulation passes all 10 chains of the
-partition and all 50 of the block, SLVT is 5.4%, IR at 1.25 times virus
-power sums to 2.537% VDD and 2.122% VSS over both levels (limit 3%), and
-the hot-spot scan passes (worst windows 1.229% VDD and 1.099% VSS against
+Own checks on R25: the scan shift simulation passes all 10 chains of the
+partition and all 50 of the block, SLVT is 6.3%, IR at 1.25 times virus
+power sums to 2.452% VDD and 2.038% VSS over both levels (limit 3%), and
+the hot-spot scan passes (worst windows 1.170% VDD and 1.055% VSS against
 2.4%). The layout rules pass every rule but the top's utilization
-(42.8% against 53%), and partition_pins passes for the first time. Flat
-timing fails: five transport paths into u_shard2 miss setup by up to
-121.5 ps, through the same long nets as the slew misses, which the
-hierarchical check passes on the partition's timing view; and 59 port
-capture registers miss hold in the shift mode at FF by up to 5.8 ps
-against the flat view's port reference, the mean over every register of
-the block. R22 failed flat timing only on the top's own miss (-28 ps).
+(42.7% against 53%). Flat timing fails: two paths miss setup at SS, the
+worst a transport crossing from the strip into u_shard2 (-64.7 ps, R23
+-121.5 ps), which the hierarchical check passes on the partition's
+timing view; and eight embedding port capture registers miss hold in the
+shift mode at FF by up to 1.8 ps against the flat view's port reference,
+the mean over every register of the block.
 
-What R23 measured for the first time:
-
-- Every strip transport register further than 40 um from the centre of
-  its inputs is held at 40 um from it (trial T7 of R22). The top's setup
-  misses of R22 are gone, and the strip's data registers for the south
-  partitions now drive their pins over longer wires.
-- The route and ECO stages read the constraints once parasitics are in,
-  so that each port's reference register matches sign-off's. Read
-  before, they hid 12.5 ps of hold at FF from repair.
-- M7 keeps a band of 1 um inside each partition's side edges, which ended
-  the short at u_shard1's west edge; the ECO's route ended with no
-  violation in the router's report (642 in R22).
-- The ECO repairs setup by cell size alone, besides hold: from -45.1 ps at
-  its first extraction to +3.8 ps.
-- Hold repair in the tree, route and ECO stages keeps off the nets from
-  partition outputs to their pin buffers.
-
-Open, with their causes as far as traced (details in the R22, R23 and
-R24 records):
+Open, with their causes as far as traced (details in the R22 to R25
+records):
 
 - The drivers of the transport crossings are sized on estimated wires.
   Sizing them before routing (run R24 of 2afd566, record
@@ -121,27 +102,28 @@ The table compares the requirements' targets with what has been measured.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Core clock at SS, partition | 941.17 ps, met in func and shift at SS and FF | setup +12.3 ps, hold +2.1 ps, every mode and corner | R23 (e7b2e4f), sign-off |
-| Core clock at SS, top | same | setup +3.5 ps, hold +9.5 ps, every mode and corner; R22: -26.9 ps and +9.2 ps | R23 (e7b2e4f), sign-off |
-| Core clock across both levels | same, flat | setup -121.5 ps func SS (5 endpoints, miss), hold -5.8 ps shift FF (59 endpoints, miss); R22: -28 ps and met | R23, `make flat_timing` |
-| Slew | 320 ps | partition met; top 82 pins over at SS, 29 at TT, 36 at FF, worst 444 ps (miss) | R23, sign-off |
-| APB and scan clocks | 100 MHz each, asynchronous | met in both modes at both levels | R23, sign-off |
-| Port budgets and skew | posting 470 ps, embedding 425 ps, results 375 ps, APB 5 ns; port registers within 47 ps | partition 32.1 ps; top 40.2 ps | R23, sign-off clocks |
-| SLVT share | at most 32% of instances | 5.4% of the block (8,192 of 152,619 cells, four partitions) | R23, `make slvt_share` |
-| Utilization at the start | 53% | partition 53.0%; top 42.8% (miss) | `make check_floorplan`, R15 |
+| Core clock at SS, partition | 941.17 ps, met in func and shift at SS and FF | setup +12.3 ps, hold +2.1 ps, every mode and corner | R25 (fae3cb1), sign-off |
+| Core clock at SS, top | same | setup +1.9 ps, hold +10.3 ps, every mode and corner | R25 (fae3cb1), sign-off |
+| Core clock across both levels | same, flat | setup -64.7 ps func SS (2 endpoints, miss), hold -1.8 ps shift FF (8 endpoints, miss) | R25, `make flat_timing` |
+| Slew | 320 ps | partition met; top 88 pins over at SS, 48 at TT, 58 at FF, worst 401 ps (miss) | R25, sign-off |
+| APB and scan clocks | 100 MHz each, asynchronous | met in both modes at both levels | R25, sign-off |
+| Port budgets and skew | posting 470 ps, embedding 425 ps, results 375 ps, APB 5 ns; port registers within 47 ps | partition 32.1 ps; top 33.9 ps | R25, sign-off clocks |
+| Instances | about 119,000 placed: 26,000 a partition, 15,000 at the top | 152,649 standard cells after routing: 26,772 a partition and 45,561 at the top, taps and fill left out; at synthesis 24,005 a partition and 38,669 at the top | R25, `make slvt_share`, synthesis |
+| SLVT share | at most 32% of instances | 6.3% of the block (9,648 of 152,649 cells, four partitions) | R25, `make slvt_share` |
+| Utilization at the start | 53% | partition 53.0%; top 42.7% (miss) | `make check_layout`, R25 |
 | Die area goals | partition 12,250 um², top 67,400 um² | partition 11,758 um²; top 70,303 um² (miss) | R11, R15 |
 | Channels | at most 12 um | 11.976 um | floorplan |
-| Layers | partition M1-M6, top M1-M7, M8/M9 power | both levels pass on their routed layouts | `make check_layout`, R23 |
-| Scan chains | at most 800 flops | partition 588 (10 chains, stitched again by clock leaf; shift simulation passes all 10 on the final netlist); top 681 (10 chains; shift simulation passes all 50 chains of the block on the final netlists) | R23, `make scan_sim` |
-| Keep-out | 30 x 30 um NE, no cells, no M1-M7 routing, no bump | no cell, wire or bump pad in it (21 VDD and 31 VSS bumps, 15 feed points each, every one on a strap of its rail) | R23, `make check_layout` |
+| Layers | partition M1-M6, top M1-M7, M8/M9 power | both levels pass on their routed layouts | `make check_layout`, R25 |
+| Scan chains | at most 800 flops | partition 588 (10 chains, stitched again by clock leaf; shift simulation passes all 10 on the final netlist); top 681 (10 chains; shift simulation passes all 50 chains of the block on the final netlists) | R25, `make scan_sim` |
+| Keep-out | 30 x 30 um NE, no cells, no M1-M7 routing, no bump | no cell, wire or bump pad in it (21 VDD and 31 VSS bumps, 15 feed points each, every one on a strap of its rail) | R25, `make check_layout` |
 | Dense phase | 131,072 cycles x lanes (16,384 at 8) | 16,382 cycles | bench test=workload |
 | Query interval | within 2% of the dense phase | 16,468 cycles (1.0051) | bench test=workload |
 | Posting latency | at most 9 cycles | 7 cycles | `tests/latency_tb.sv` |
 | MAC lanes | 8 to 16 (8 or 16 divide 128) | 8 | R01 |
-| Static IR at 1.25 x virus power | 3% per rail (0.8% partition, 1.6% top at virus power) | partition 0.622% VDD, 0.420% VSS at virus power; top 1.408% VDD, 1.277% VSS at virus power (112.36 mW); both levels at 1.25 times 2.537% VDD and 2.122% VSS, by linear scaling of the two sign-off reports | R23, sign-off ir, `make ir_scaled` |
-| Hot spots at virus power | 2.4% per 10 x 10 um window | VDD 1.229%, VSS 1.099% in the worst windows, at the strip's west end | R23, `make hotspot` |
+| Static IR at 1.25 x virus power | 3% per rail (0.8% partition, 1.6% top at virus power) | partition 0.622% VDD, 0.420% VSS at virus power; top 1.340% VDD, 1.210% VSS at virus power (111.84 mW); both levels at 1.25 times 2.452% VDD and 2.038% VSS, by linear scaling of the two sign-off reports | R25, sign-off ir, `make ir_scaled` |
+| Hot spots at virus power | 2.4% per 10 x 10 um window | VDD 1.170%, VSS 1.055% in the worst windows, at the strip's west end | R25, `make hotspot` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | CI |
-| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20, partition 27 of 30 and 18 of 20 | CI, R06, R23 sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 19 of 20, partition 27 of 30 and 18 of 20 | CI, R06, R25 sign-off |
 
 ## Building
 
@@ -172,9 +154,9 @@ its inputs changes, not their dates. `THREADS` (default 4) pins
 the thread count and is part of each stage's inputs, since runs repeat
 exactly only at a fixed count. `make signoff` builds the partition at 4
 threads and the top at 6 (`PARTITION_THREADS`, `TOP_THREADS`). `build/` may be a link to a cache folder.
-`.ci/run` took 23 minutes on a clean checkout of 71f824e at `THREADS=4`
-with an empty `HOME`, beside two top flow runs (14 minutes on 019489f
-beside one). On earlier commits `make ci`
+`.ci/run` took 18 minutes on a clean checkout of 626e3b4 at `THREADS=4`
+with an empty `HOME`, beside the partition's route (23 minutes on 71f824e
+beside two top flow runs). On earlier commits `make ci`
 took 8 to 9 minutes at `THREADS=8` on an idle machine and 12 to 25 minutes
 at `THREADS=4` beside flow runs.
 
