@@ -154,9 +154,9 @@ its inputs changes, not their dates. `THREADS` (default 4) pins
 the thread count and is part of each stage's inputs, since runs repeat
 exactly only at a fixed count. `make signoff` builds the partition at 4
 threads and the top at 6 (`PARTITION_THREADS`, `TOP_THREADS`). `build/` may be a link to a cache folder.
-`.ci/run` took 18 minutes on a clean checkout of 626e3b4 at `THREADS=4`
-with an empty `HOME`, beside the partition's route (23 minutes on 71f824e
-beside two top flow runs). On earlier commits `make ci`
+`.ci/run` took 9 minutes on a clean checkout of 5557ee1 at `THREADS=8`
+with an empty `HOME` on an idle machine, and 18 minutes on 626e3b4 at
+`THREADS=4` beside the partition's route. On earlier commits `make ci`
 took 8 to 9 minutes at `THREADS=8` on an idle machine and 12 to 25 minutes
 at `THREADS=4` beside flow runs.
 
